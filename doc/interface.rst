@@ -1,0 +1,587 @@
+Sweetgrass-DTE interface
+========================
+
+Sweetgrass-DTE answers a DDR5 memory controller through its PHY's DFI 5.0 port
+at a 1:2 frequency ratio. One ``clk`` cycle (909 ps) is one DFI cycle and holds
+two DRAM clocks (nCK), phase 0 (p0) first. Every timing rule below counts nCK,
+where the nCK of phase *p* in DFI cycle *n* is 2\ *n* + *p*. This document
+gives what you see at the ports and registers of ``dte_top`` and at the ports
+of the bank-group partition ``dte_bank_group``, with the outcome wherever two
+requests can meet on one address or resource.
+
+Conventions
+-----------
+
+* An edge is a rising edge of the clock named. "Edge *e*" of ``clk`` is the
+  edge at which the input registers sample the pins.
+* Every input and output is registered next to its pin. An input sampled at
+  edge *e* is the input of DFI cycle *e*.
+* A 160-bit word holds four 40-bit beats, beat *b* in bits
+  [40\ *b* + 39 : 40\ *b*]. A beat is {ECC[7:0], data[31:0]}.
+* A burst (BL16) is 16 beats, four words, eight nCK, four DFI cycles.
+* A 80-bit DFI phase word holds two beats, the earlier in bits [39:0].
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 909 ps, from the PHY
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``dfi_address_p0``, ``dfi_address_p1``
+     - in
+     - 14
+     - ``clk``
+     - CA[13:0] of each phase
+   * - ``dfi_cs_p0``, ``dfi_cs_p1``
+     - in
+     - 1
+     - ``clk``
+     - chip select of each phase, active low
+   * - ``dfi_wrdata_p0``, ``dfi_wrdata_p1``
+     - in
+     - 80
+     - ``clk``
+     - write data, two beats a phase
+   * - ``dfi_wrdata_en_p0``, ``dfi_wrdata_en_p1``
+     - in
+     - 1
+     - ``clk``
+     - write data valid in that phase
+   * - ``dfi_rddata_p0``, ``dfi_rddata_p1``
+     - out
+     - 80
+     - ``clk``
+     - read data, zero when not valid
+   * - ``dfi_rddata_valid_p0``, ``dfi_rddata_valid_p1``
+     - out
+     - 1
+     - ``clk``
+     - read data valid in that phase
+   * - ``bd_req_valid``, ``bd_req_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - backdoor request handshake
+   * - ``bd_req_write``
+     - in
+     - 1
+     - ``clk``
+     - 1 for a write
+   * - ``bd_req_addr``
+     - in
+     - 13
+     - ``clk``
+     - {bank group[2:0], bank[1:0], SRAM word[7:0]}
+   * - ``bd_req_data``
+     - in
+     - 160
+     - ``clk``
+     - write word
+   * - ``bd_rsp_valid``, ``bd_rsp_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - backdoor response handshake
+   * - ``bd_rsp_data``
+     - out
+     - 160
+     - ``clk``
+     - read word; zero for a write's response
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register-port clock, 4 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1
+     - ``reg_clk``
+     - four-phase request and acknowledge
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - register word address
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32
+     - ``reg_clk``
+     - write and read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10
+     -
+     - scan chains
+
+Commands
+--------
+
+A command starts in a phase with ``dfi_cs_pN`` low. One-cycle commands use that
+nCK alone; two-cycle commands also take the CA bits of the next nCK, in which
+chip select must be high. A two-cycle command may start in p1 and end in p0 of
+the next DFI cycle. Fields common to bank commands are BA = CA[7:6] and BG =
+CA[10:8]; CA[13:11] (chip ID) is ignored. The block decodes these encodings
+(CA[4:0] of the first nCK):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - CA[4:0]
+     - nCK
+     - Fields
+   * - ACT
+     - xxx00
+     - 2
+     - row R[3:0] = CA[5:2] of the first nCK, R[17:4] = CA[13:0] of the second
+   * - WR
+     - 01101
+     - 2
+     - column C[10:3] = CA[8:1] of the second nCK, CA[10] of the second nCK = AP_n
+   * - RD
+     - 11101
+     - 2
+     - as WR
+   * - MRW
+     - 00101
+     - 2
+     - MRA[7:0] = CA[12:5] of the first nCK, OP[7:0] = CA[7:0] of the second
+   * - MRR
+     - 10101
+     - 2
+     - MRA[7:0] = CA[12:5] of the first nCK
+   * - PREpb
+     - 11011
+     - 1
+     - BA, BG
+   * - PREab / PREsb
+     - 01011
+     - 1
+     - CA[10] = 0 for all banks of all groups, 1 for bank BA of every group
+   * - REFab / REFsb
+     - 10011
+     - 1
+     - CA[10] = 0 for all banks, 1 for bank BA of every group
+   * - RFMab / RFMsb
+     - 00011
+     - 1
+     - CA[10] = 0 for all banks, 1 for bank BA of every group
+   * - NOP
+     - 11111
+     - 1
+     -
+
+Any other code with a chip select is logged as BAD_COMMAND and ignored; it is
+taken as one nCK long. The burst column is C[10:4]; C[3] is ignored. Auto
+precharge is not supported: a RD or WR with AP_n = 0 is executed without
+precharge and logged as BAD_COMMAND. A chip select in the second nCK of a
+two-cycle command is read as part of that command, not as a new one.
+
+A command's nCK is that of its first CA cycle. A command is executed when it
+is decoded, in the order of its first nCK. The block keeps one rank and stores
+MR0 to MR63; MRW to any other address is ignored and MRR of it returns zero.
+
+CAS latency
+~~~~~~~~~~~
+
+CL = 22 + 2 x MR0[6:2] nCK, and CWL = CL - 2. MR0 resets to 0x14 (CL 32). The
+first beat of a RD or MRR leaves on the DFI in the nCK *t* + CL, where *t* is
+the command's nCK: in DFI cycle (*t* + CL) / 2, phase (*t* + CL) mod 2. The 16
+beats follow in consecutive phases. An MRR returns beats of {8'h00, OP, OP, OP,
+OP}, where OP is the MR's value.
+
+A write to MR0 takes effect for the next command decoded. Reads already
+decoded keep the CL that they were decoded with. An MR0 value with CL below 32
+is stored as written and MRR returns it, but the block keeps using CL 32 and
+logs CL_UNSUPPORTED at the MRW.
+
+Overlapping bursts
+~~~~~~~~~~~~~~~~~~
+
+A RD or MRR whose burst would start less than 8 nCK after the start of the
+previous read burst is not executed and returns nothing; the earlier burst is
+not disturbed. Likewise a WR whose write slot would start less than 8 nCK
+after the previous slot is not executed and owns no slot. Such a command is
+logged once: with its tCCD class when it also breaks tCCD, else with
+READ_OVERLAP or WRITE_OVERLAP (after a change of CL, or with tCCD programmed
+below 8).
+
+Write data
+~~~~~~~~~~
+
+A WR with nCK *t* owns the write slot of the eight phases from nCK *s* = *t* +
+CWL + PHY_WR_OFFSET. Word *k* of the burst (*k* = 0 to 3) is the two phases
+*s* + 2\ *k* and *s* + 2\ *k* + 1, the earlier in bits [79:0]. A word is written
+when ``dfi_wrdata_en`` is high in both of its phases; otherwise that word is
+dropped. A slot in which any phase lacks ``dfi_wrdata_en`` is logged once as
+WR_DATA_MISSING. A phase with ``dfi_wrdata_en`` high outside every slot is
+discarded, and each DFI cycle that holds such a phase is logged once as
+WR_DATA_STRAY. A burst one nCK late therefore drops word 0, writes words 1 to
+3 from the phases that fall in their places, and gives one WR_DATA_MISSING and
+one WR_DATA_STRAY for its last phase. Later writes are unaffected, since
+pairing is by time alone.
+
+Windows
+-------
+
+Each bank stores 64 bursts (slots) in one 256x128 SRAM for data and one
+256x32 SRAM for ECC. SRAM word {slot[5:0], k[1:0]} holds word *k* of a slot.
+Each bank has ``WINDOW_DEPTH`` window entries that map (row, burst column) to
+a slot:
+
+* An entry hits a RD or WR when it is valid, its row equals the bank's open
+  row, and first_column <= C[10:4] < first_column + length.
+* The slot is first_slot + (C[10:4] - first_column), modulo 64.
+* When several entries hit, the lowest index wins.
+* The row compare is made at ACT and stored as a hit vector per bank. Writing
+  any field of entry *i* clears bit *i* of its bank's hit vector, so the entry
+  stops hitting until the next ACT of that bank.
+* A read that hits nothing returns the fill pattern (FILL_DATA, FILL_ECC in
+  every beat). A write that hits nothing is dropped without a log entry.
+* A read of a closed bank returns the fill pattern and logs CLOSED_BANK. A
+  write to a closed bank is dropped and logs CLOSED_BANK.
+
+Error injection applies to live reads that hit an entry whose mode is not
+off: beat *b* is XORed with the entry's 40-bit lane mask where beat_mask[*b*]
+is 1. Mode "next read" returns to off at the lookup of the first RD that hits
+the entry. Backdoor reads and MRR are never injected.
+
+Timing checks
+-------------
+
+Checks compare nCK of commands with programmed minimums; a command that breaks
+a check is still executed, except as stated above, and the check logs it.
+Each command gives at most one entry per source (the partition, or the top);
+when it breaks several checks of one source, the lowest class code is logged.
+
+Partition checks, per bank: tRCD (ACT to RD or WR), tRP (PRE to ACT), tRAS
+(ACT to PRE), tRC (ACT to ACT), tRTP (RD to PRE), tWR (WR to PRE, as the
+register T_WR_PRE from the WR's nCK), CLOSED_BANK (RD or WR to a closed bank),
+OPEN_BANK (ACT to an open bank, which then opens the new row) and REF_OPEN
+(REFab with any bank open, REFsb with that bank open). PRE of a closed bank is
+legal and does nothing.
+
+Top checks: tRRD_S and tRRD_L (ACT to ACT in another or the same bank group),
+tFAW (an ACT less than tFAW after the fourth ACT before it), tCCD_S and tCCD_L
+(RD to RD or MRR, or WR to WR, in another or the same bank group) and
+tCCD_L_WR (WR to WR in the same bank group; tCCD_L then does not apply).
+tCCD is checked at the top only. REF_LATE: every T_REFI nCK each bank index
+owes one more refresh; REFab pays one for all, REFsb one for its bank index;
+an entry is logged when any debt passes REF_POSTPONE. RFM_LATE: each ACT adds
+one to its bank's count, REFab and REFsb take RAA_REF_DEC off (not below
+zero), RFMab and RFMsb clear it; an entry is logged when an ACT takes a count
+past RAA_MMT.
+
+Live read and write on one bank
+-------------------------------
+
+Only an illegal sequence can bring a live read and a live write word to one
+bank in one cycle. The read takes the SRAM, the write word is lost, and the
+partition logs RW_COLLISION.
+
+Backdoor
+--------
+
+A request transfers at an edge where ``bd_req_valid`` and ``bd_req_ready`` are
+both high. Every request, read or write, gets one response, in request order.
+A write's response carries zero data. Backdoor accesses use SRAM words
+directly: no window, fill pattern or error injection applies.
+
+A backdoor access takes its bank's SRAM in a cycle in which that bank has no
+live read or write, so it never moves a live return. Accesses to one SRAM word
+take effect in the order of their SRAM edges. A live read word is read at
+edge L + *k* for a launch at edge L, where the first beat leaves at edge
+L + 7; a live write word is written 6 edges after the edge that samples its
+first phase. A backdoor request that transfers at edge *b* reaches the SRAM
+at edge *b* + 6 when the partition's backdoor queue is empty and the bank is
+free then, and later otherwise. A backdoor access and a live access that would
+share an edge do not: the live one goes first.
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable; the block raises ``reg_ack`` when the access is done,
+with ``reg_rdata`` valid while ``reg_ack`` is high. The host then drops
+``reg_req`` and the block drops ``reg_ack``. A new request may start once
+``reg_ack`` is low. Registers are read and written in the ``clk`` domain.
+
+.. list-table:: Register map (word addresses)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Meaning
+   * - 0x000
+     - ID
+     - 0x44544501
+     - read only
+   * - 0x001
+     - CONTROL
+     - 0
+     - write bit 0 = 1 to clear the violation log and its overflow count
+   * - 0x004
+     - PHY_WR_OFFSET
+     - 0
+     - [3:0], nCK added to CWL for the write slot
+   * - 0x008
+     - T_RRD_S
+     - 8
+     - [7:0] nCK
+   * - 0x009
+     - T_RRD_L
+     - 11
+     -
+   * - 0x00A
+     - T_FAW
+     - 32
+     -
+   * - 0x00B
+     - T_CCD_S
+     - 8
+     -
+   * - 0x00C
+     - T_CCD_L
+     - 11
+     -
+   * - 0x00D
+     - T_CCD_L_WR
+     - 22
+     -
+   * - 0x00E
+     - T_REFI
+     - 8580
+     - [15:0] nCK
+   * - 0x00F
+     - REF_POSTPONE
+     - 4
+     - [3:0]
+   * - 0x010
+     - RAA_MMT
+     - 96
+     - [7:0]
+   * - 0x011
+     - RAA_REF_DEC
+     - 32
+     - [7:0]
+   * - 0x020
+     - LOG_STATUS
+     - 0
+     - [3:0] entries held, [31:16] overflow count (saturates)
+   * - 0x021
+     - LOG_TIME
+     - 0
+     - DFI cycle count at which the oldest entry was logged
+   * - 0x022
+     - LOG_INFO
+     - 0
+     - oldest entry: [4:0] class, [7:5] bank group, [9:8] bank
+   * - 0x023
+     - LOG_POP
+     -
+     - a write removes the oldest entry
+   * - 0x040 to 0x07F
+     - MR0 to MR63
+     - MR0 0x14, others 0
+     - read only, [7:0]
+   * - 0x100
+     - T_RCD
+     - 36
+     - partition register, written to all bank groups; reads give group 0's
+   * - 0x101
+     - T_RP
+     - 36
+     -
+   * - 0x102
+     - T_RAS
+     - 71
+     -
+   * - 0x103
+     - T_RC
+     - 107
+     -
+   * - 0x104
+     - T_RTP
+     - 17
+     -
+   * - 0x105
+     - T_WR_PRE
+     - 104
+     -
+   * - 0x106
+     - FILL_DATA
+     - 0
+     - [31:0]
+   * - 0x107
+     - FILL_ECC
+     - 0
+     - [7:0]
+   * - 0x800 to 0xFFF
+     - window entries
+     - 0
+     - group = addr[10:8], bank = addr[7:6], entry = addr[5:2], field = addr[1:0]
+
+Window entry fields: field 0 = {valid[31], mode[30:29], row[17:0]}, field 1 =
+{first_slot[21:16], length[14:8], first_column[6:0]}, field 2 = lane mask
+[31:0], field 3 = {beat_mask[23:8], lane mask [39:32] in [7:0]}. An entry
+index at or above ``WINDOW_DEPTH`` reads zero and ignores writes, as does every
+unlisted address.
+
+Violation log
+-------------
+
+The log holds 8 entries, oldest first. Each source (the top's checker, write
+path and scheduler, and each partition) holds one pending violation; the log
+takes one a cycle, the top's sources first, then bank groups 0 to 7. A
+violation that finds its source's holding register full, or the log full, is
+not logged and adds one to the overflow count. A partition reports one
+violation a cycle from its own four-entry FIFO, and code LOST when that FIFO
+overflowed; LOST adds to the overflow count and is not logged.
+
+Class codes: 1 tRCD, 2 tRP, 3 tRAS, 4 tRC, 5 tRTP, 6 tWR, 7 CLOSED_BANK, 8
+OPEN_BANK, 9 REF_OPEN, 10 RW_COLLISION, 16 tRRD_S, 17 tRRD_L, 18 tFAW, 19
+tCCD_S, 20 tCCD_L, 21 tCCD_L_WR, 22 REF_LATE, 23 RFM_LATE, 24 WR_DATA_MISSING,
+25 WR_DATA_STRAY, 26 CL_UNSUPPORTED, 27 READ_OVERLAP, 28 WRITE_OVERLAP, 29
+BAD_COMMAND.
+
+Resets
+------
+
+``rst_n`` resets the whole ``clk`` domain, top and partitions alike. Let *E*
+be the first ``clk`` edge that samples ``rst_n`` high. Commands whose first
+nCK lies in DFI cycles sampled before edge *E* + 6 are ignored, and those from
+edge *E* + 6 on are executed. ``bd_req_ready`` is low until edge *E* + 6 and
+no response is given for requests from before the reset. ``dfi_rddata_valid``
+is low throughout the reset. Every register returns to its reset value, the
+log empties, and all banks are closed. A register access that is waiting for
+the ``clk`` domain completes after the reset; if ``rst_n`` falls after the core
+has performed the access but before ``reg_ack`` rose, the access can be
+performed a second time, so hold register accesses while you reset the core.
+
+``reg_rst_n`` resets only the register port's ``reg_clk`` side. ``reg_ack``
+stays low during the reset and a request is accepted from the third
+``reg_clk`` edge that samples ``reg_rst_n`` high. An access in flight is
+either completed in the ``clk`` domain or not performed; no ``reg_ack`` is
+given for it.
+
+Partition ports
+---------------
+
+All partition ports are registered at the partition's edge. Each partition
+receives only its own bank group's commands; PREab, PREsb, REFab and REFsb go
+to all eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cmd0_valid``, ``cmd1_valid``
+     - in
+     - 1
+     - a command whose last CA cycle is in p0 (lane 0) or p1 (lane 1)
+   * - ``cmdN_code``
+     - in
+     - 3
+     - 0 ACT, 1 RD, 2 WR, 3 PRE (one bank), 4 PREA, 5 REF (all banks), 6 REFB (one bank)
+   * - ``cmdN_bank``
+     - in
+     - 2
+     -
+   * - ``cmdN_row``
+     - in
+     - 18
+     - ACT only
+   * - ``cmdN_column``
+     - in
+     - 7
+     - C[10:4], RD and WR only
+   * - ``launch_valid``
+     - in
+     - 1
+     - read the next burst of the read FIFO
+   * - ``rd_valid``, ``rd_data``
+     - out
+     - 1, 160
+     - one word a cycle, zero when not valid
+   * - ``wr_valid``, ``wr_drop``, ``wr_data``
+     - in
+     - 1, 1, 160
+     - the next word of the oldest queued write: write it, or drop it
+   * - ``bd_req_valid``
+     - in
+     - 1
+     - a backdoor request for this group
+   * - ``bd_req_ready``
+     - out
+     - 1
+     - one pulse for each backdoor queue entry freed (a credit)
+   * - ``bd_req_write``, ``bd_req_bank``, ``bd_req_word``, ``bd_req_data``
+     - in
+     - 1, 2, 8, 160
+     -
+   * - ``bd_rsp_valid``, ``bd_rsp_data``
+     - out
+     - 1, 160
+     - one response a request, in order, without back pressure
+   * - ``cfg_select``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 9, 32
+     - one-cycle configuration access; cfg_addr[8] = 0 window table, 1 partition registers
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid from the third edge after the select and held until the next read
+   * - ``viol_valid``, ``viol_code``, ``viol_bank``
+     - out
+     - 1, 4, 2
+     - one violation a cycle
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - ``rst_n`` is synchronous here, from the top's reset pipeline
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     -
+
+The nCK of a command's first CA cycle is 2\ *n* + *N* for one-cycle commands
+on lane *N*, and 2\ *n* + *N* - 1 for two-cycle ones, where *n* is the DFI
+cycle of the lane. A RD reaches the port no later than its ``launch_valid``.
+``launch_valid`` at the port register at edge P reads words 0 to 3 of the
+oldest read at edges P + 3 to P + 6, and the words leave ``rd_data`` at edges
+P + 5 to P + 8. The backdoor queue holds four requests; the top starts with
+four credits per partition.
