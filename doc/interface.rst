@@ -585,3 +585,23 @@ cycle of the lane. A RD reaches the port no later than its ``launch_valid``.
 oldest read at edges P + 3 to P + 6, and the words leave ``rd_data`` at edges
 P + 5 to P + 8. The backdoor queue holds four requests; the top starts with
 four credits per partition.
+
+.. list-table:: Partition latencies, in ``clk`` edges from the port register
+   :header-rows: 1
+
+   * - Event at the port register, edge X
+     - Result
+   * - RD or WR on a command lane
+     - looked up and queued by edge X + 2
+   * - ``launch_valid``
+     - SRAM reads at X + 3 to X + 6, ``rd_valid`` at X + 5 to X + 8
+   * - ``wr_valid``
+     - SRAM write at X + 2
+   * - ``bd_req_valid``
+     - SRAM access at X + 2 at the earliest, ``bd_rsp_valid`` two edges after the access
+   * - ``cfg_select``
+     - ``cfg_rdata`` from X + 3; a write takes effect at X + 2
+
+At the top, the word whose first phase is sampled at edge *e* reaches the
+partition port register at edge *e* + 4, and a backdoor request that transfers
+at edge *b* reaches it at edge *b* + 4.
