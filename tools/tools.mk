@@ -1,0 +1,11 @@
+# Tool commands
+
+THREADS ?= 4
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Run one place-and-route stage script: $(PNR_RUN) -log LOG SCRIPT
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
