@@ -167,7 +167,7 @@ CA[10:8]; CA[13:11] (chip ID) is ignored. The block decodes these encodings
    * - WR
      - 01101
      - 2
-     - column C[10:3] = CA[8:1] of the second nCK, CA[10] of the second nCK = AP_n
+     - column C[10:2] = CA[8:0] of the second nCK, CA[10] of the second nCK = AP_n
    * - RD
      - 11101
      - 2
@@ -202,10 +202,16 @@ CA[10:8]; CA[13:11] (chip ID) is ignored. The block decodes these encodings
      -
 
 Any other code with a chip select is logged as BAD_COMMAND and ignored; it is
-taken as one nCK long. The burst column is C[10:4]; C[3] is ignored. Auto
+taken as one nCK long. The burst column is C[10:4]. Auto
 precharge is not supported: a RD or WR with AP_n = 0 is executed without
 precharge and logged as BAD_COMMAND. A chip select in the second nCK of a
 two-cycle command is read as part of that command, not as a new one.
+
+C[3:2] of a RD choose the burst's first word (critical word first): word *k*
+of the transfer (beats 4\ *k* to 4\ *k* + 3) is SRAM word *k* XOR C[3:2] of the
+slot, so C[3:2] = 2 returns beats 8 to 15 of the stored burst and then 0 to 7.
+A WR ignores C[3:2] and stores its words in transfer order. The error-injection
+beat mask counts beats in transfer order.
 
 A command's nCK is that of its first CA cycle. A command is executed when it
 is decoded, in the order of its first nCK. The block keeps one rank and stores
@@ -270,6 +276,10 @@ a slot:
   every beat). A write that hits nothing is dropped without a log entry.
 * A read of a closed bank returns the fill pattern and logs CLOSED_BANK. A
   write to a closed bank is dropped and logs CLOSED_BANK.
+* Every RD or WR that reaches a partition takes exactly one entry of its read
+  FIFO or write queue, whatever rule it breaks, so launches and write words
+  never slip against their commands. Every executed WR gets exactly four word
+  events (``wr_valid`` or ``wr_drop``) from the top, one per word of its slot.
 
 Error injection applies to live reads that hit an entry whose mode is not
 off: beat *b* is XORed with the entry's 40-bit lane mask where beat_mask[*b*]
@@ -281,8 +291,10 @@ Timing checks
 
 Checks compare nCK of commands with programmed minimums; a command that breaks
 a check is still executed, except as stated above, and the check logs it.
-Each command gives at most one entry per source (the partition, or the top);
-when it breaks several checks of one source, the lowest class code is logged.
+At the top, each command gives at most one entry; when it breaks several top
+checks, the lowest class code is logged. In a partition, every failed rule of
+every bank is reported (an ACT that breaks tRP and tRC gives two, a PREab that
+breaks tRAS on two banks gives two).
 
 Partition checks, per bank: tRCD (ACT to RD or WR), tRP (PRE to ACT), tRAS
 (ACT to PRE), tRC (ACT to ACT), tRTP (RD to PRE), tWR (WR to PRE, as the
@@ -465,9 +477,15 @@ The log holds 8 entries, oldest first. Each source (the top's checker, write
 path and scheduler, and each partition) holds one pending violation; the log
 takes one a cycle, the top's sources first, then bank groups 0 to 7. A
 violation that finds its source's holding register full, or the log full, is
-not logged and adds one to the overflow count. A partition reports one
-violation a cycle from its own four-entry FIFO, and code LOST when that FIFO
-overflowed; LOST adds to the overflow count and is not logged.
+not logged and adds one to the overflow count. Inside a partition, each
+(bank, class) pair has one pending bit. A failed rule sets its bit; the
+partition reports one pending violation a cycle, lowest bank first and then
+lowest class code, and clears that bit. A rule that fails while its bit is
+still pending (for example the same rule on both command lanes in one cycle)
+is reported as code LOST, which adds one to the overflow count and is not
+logged. The timestamp of an entry is the DFI cycle count at which the log
+takes it, so it trails the command by the pipeline and by any wait behind
+other sources.
 
 Class codes: 1 tRCD, 2 tRP, 3 tRAS, 4 tRC, 5 tRTP, 6 tWR, 7 CLOSED_BANK, 8
 OPEN_BANK, 9 REF_OPEN, 10 RW_COLLISION, 16 tRRD_S, 17 tRRD_L, 18 tFAW, 19
@@ -527,8 +545,8 @@ to all eight.
      - ACT only
    * - ``cmdN_column``
      - in
-     - 7
-     - C[10:4], RD and WR only
+     - 9
+     - C[10:2], RD and WR only (``cmdN_column[10:2]``)
    * - ``launch_valid``
      - in
      - 1
