@@ -278,7 +278,9 @@ a slot:
   write to a closed bank is dropped and logs CLOSED_BANK.
 * Every RD or WR that reaches a partition takes exactly one entry of its read
   FIFO or write queue, whatever rule it breaks, so launches and write words
-  never slip against their commands. Every executed WR gets exactly four word
+  never slip against their commands. Neither can fill: the top drops reads
+  and writes less than 8 nCK apart, so at most 12 reads (at CL 84) and 13
+  writes (at CWL 82 plus an offset of 15) are in flight in one partition. Every executed WR gets exactly four word
   events (``wr_valid`` or ``wr_drop``) from the top, one per word of its slot.
 
 Error injection applies to live reads that hit an entry whose mode is not
@@ -502,10 +504,15 @@ nCK lies in DFI cycles sampled before edge *E* + 6 are ignored, and those from
 edge *E* + 6 on are executed. ``bd_req_ready`` is low until edge *E* + 6 and
 no response is given for requests from before the reset. ``dfi_rddata_valid``
 is low throughout the reset. Every register returns to its reset value, the
-log empties, and all banks are closed. A register access that is waiting for
-the ``clk`` domain completes after the reset; if ``rst_n`` falls after the core
-has performed the access but before ``reg_ack`` rose, the access can be
-performed a second time, so hold register accesses while you reset the core.
+log empties, and all banks are closed.
+
+No new ``reg_ack`` is given while the core is in reset. A register access that
+is waiting for the ``clk`` domain, or in flight when ``rst_n`` falls, is
+performed after the core leaves reset, against the reset values, and then
+acknowledged. A write that the core had already performed before the reset is
+lost with the reset, and the same write may be performed again after it, so a
+write in flight when ``rst_n`` falls may or may not survive the reset. Write
+data phases sampled before edge *E* + 6 are ignored and not logged.
 
 ``reg_rst_n`` resets only the register port's ``reg_clk`` side. ``reg_ack``
 stays low during the reset and a request is accepted from the third
@@ -599,8 +606,8 @@ to all eight.
 The nCK of a command's first CA cycle is 2\ *n* + *N* for one-cycle commands
 on lane *N*, and 2\ *n* + *N* - 1 for two-cycle ones, where *n* is the DFI
 cycle of the lane. A RD reaches the port no later than its ``launch_valid``.
-``launch_valid`` at the port register at edge P reads words 0 to 3 of the
-oldest read at edges P + 3 to P + 6, and the words leave ``rd_data`` at edges
+``launch_valid`` at the port register at edge P reads transfer words 0 to 3 of
+the oldest read at edges P + 3 to P + 6, and the words leave ``rd_data`` at edges
 P + 5 to P + 8. The backdoor queue holds four requests; the top starts with
 four credits per partition.
 

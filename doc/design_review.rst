@@ -1,0 +1,151 @@
+Sweetgrass-DTE design review
+============================
+
+The plan was reviewed before any design work, against the statement of work
+alone, by reviewers who had no part in writing it. They worked concrete cases
+through it and recomputed its budgets, and reported only faults that they could
+show. Each row gives the failing case, its severity, the fix that this design
+carries and the test or run that covers it. Later reviews of changes to the
+architecture add rows below.
+
+Testbench runs are named as in the testbench's run list (|workload|,
+|cl32_backdoor|, |resets|, |regport|, |dr_cases| and |hazards|).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix in this design
+     - Covered by
+   * - DR-1
+     - high
+     - A RD to BG0 whose first CA cycle is in p1 of cycle *n* ends in p0 of
+       *n* + 1, and a PREpb to BG0 bank 1 in p1 of *n* + 1 ends in the same
+       cycle. With one command lane, one of them waits a cycle. Either the RD
+       misses CL 32, which has no slack in this case, or the PRE's tRP starts
+       2 nCK late and a legal ACT at exactly tRP is logged.
+     - One command lane per phase (``cmd0_*``, ``cmd1_*``), chosen by the
+       phase of the command's last CA cycle.
+     - |dr_cases|, a RD and a PRE ending in one DFI cycle at CL 32, then an
+       ACT at exactly tRP
+   * - DR-2
+     - high
+     - With tRCD at 36 nCK, an ACT in p1 of cycle 0 (nCK 1) is followed by a
+       RD in p0 of cycle 18 (nCK 36, illegal) or in p1 of cycle 18 (nCK 37,
+       legal). Both are 18 DFI cycles after the ACT, so a checker that counts
+       DFI cycles misses one or flags the other.
+     - Every timing counter, at the top and in the partition, counts nCK, two
+       per DFI cycle.
+     - |dr_cases|, every checked parameter at exactly its limit and one nCK
+       under it, in both phases
+   * - DR-3
+     - high
+     - The controller leaves out the write data of WR A. With in-order pairing
+       WR A takes the burst of WR B, and every later write lands one command
+       off until reset, with nothing logged.
+     - Write data pairs with its WR by time, in the slot from the WR's nCK plus
+       CWL plus PHY_WR_OFFSET. A slot without data is logged and its WR
+       dropped (``wr_drop``). Data outside every slot is logged and discarded.
+     - |dr_cases|, a missing burst, a stray burst and a burst one nCK late,
+       each followed by legal writes that must land correctly
+   * - DR-4
+     - high
+     - A clock gate enabled by the write strobe alone passes no edge during
+       reset. MR0 and the window valid bits stay X, so after reset a RD has an
+       X due cycle and ``dfi_rddata_valid`` goes X.
+     - Each clock gate's enable is the write strobe OR the reset.
+     - the four-state reset simulation from X (no control output unknown after
+       reset), and |resets|
+   * - DR-5
+     - medium
+     - If entry *i* owns 64 / D slots, only depths 4, 8 and 16 work. At a depth
+       of 12 an entry would own 5.33 slots, although the statement of work
+       accepts any depth from 4 to 16.
+     - Each entry holds a first column, a length and a first slot, so every
+       depth from 4 to 16 builds.
+     - elaboration and |hazards| at ``WINDOW_DEPTH`` 4, 16 and the chosen
+       depth, with overlapping and adjacent windows
+   * - DR-6
+     - medium
+     - tCCD_L was checked at the top and in the partition. RDs to BG0 bank 0
+       at nCK 0 and bank 1 at nCK 9 (tCCD_L is 11) made two log entries, so
+       the 8-entry log overflowed after four such events.
+     - tCCD_S, tCCD_L and tCCD_L_WR are checked at the top alone.
+     - |dr_cases|, one tCCD_L violation gives exactly one log entry
+   * - DR-7
+     - high
+     - A 156 x 124 um partition gives (7,022 + 3,000) / 19,344 = 51.8%, not
+       54%, and 4 x 156 + 3 x 10 = 654 um of partitions and channels does not
+       fit a 650 um top.
+     - Partition about 152 x 122 um (54.0%, aspect 1.25), top about
+       650 x 305 um (aspect 2.13), both recomputed from the first synthesis.
+     - the floorplan check on the placed design (utilization, aspect ratio,
+       every macro inside the die)
+   * - DR-8
+     - high
+     - The SRAMs draw 28 mW per partition, 2.1 W/mm2 over each SRAM row. With
+       M9 fed at one point per bump, a comparable grid scales to about 3.5% at
+       the top, over the 3% limit before the partition's own drop is added.
+     - Drop shared as 0.5% partition and 2.5% top. Each bump is fed over its
+       16 um pad, 50 um apart on each rail (about 1.7%). The top's static IR
+       runs as soon as its grid exists.
+     - sign-off IR at both levels, and an early IR run of the top recorded in
+       ``runs/``
+   * - DR-9
+     - medium
+     - A write word that starts in p1 cannot reach the SRAM in 5 edges. With
+       the second phase, realignment, spine, port and channel registers it
+       takes 7, so same-word ordering rules taken from 5 would be wrong by up
+       to two cycles.
+     - The write pipeline is 7 edges for both phases, and the same-word
+       ordering rules of the interface specification follow from it.
+     - |hazards|, a backdoor access and a live write meeting on one SRAM word,
+       in both phases, with the outcome that the interface specification
+       states
+   * - DR-10
+     - high
+     - The kit's SRAM models OR write data into the array and start at X, so a
+       word written with ones and then zeros still reads ones, and every data
+       compare fails.
+     - The project's own model of each macro overwrites on a write and gives X
+       after a cycle without a read. Every simulation uses it.
+     - |hazards|, zeros written over ones, live and by the backdoor, and both
+       read back
+   * - DR-11
+     - medium
+     - The floorplan put a capture register in each bank's pin channel while
+       the pipeline counted only a mux stage and an output register. Built as
+       drawn, the read path has three registers and every read lands one cycle
+       late.
+     - Capture register at edge 10, then bank mux and error injection into the
+       output register at edge 11, so launch to first beat stays 7 cycles.
+     - |cl32_backdoor|, every bank at exactly CL 32, and the placed read path
+       reported at the slow corner
+   * - DR-12
+     - medium
+     - A backdoor read of bank 1 granted beside a live read of bank 0 has no
+       way out of a single 4:1 read stage, and a backdoor unload through that
+       stage picks up the window's error pattern.
+     - A second 4:1 mux from the capture registers to the backdoor response
+       register, with no error injection.
+     - |cl32_backdoor|, every bank at CL 32 under full backdoor load, with the
+       backdoor data checked and error injection active on the windows being
+       unloaded
+   * - DR-13
+     - medium
+     - 320 + 230 ps of insertion becomes 577.5 ps under the 5% late derate,
+       only 12.5 ps under the 590 ps cap.
+     - Budgets with the derate included, 300 ps at the top and 230 ps in the
+       partition, which leaves 60 ps.
+     - the project's insertion script on flat timing, in all eight
+       placements, at every corner
+
+.. |workload| replace:: ``test=workload``
+.. |cl32_backdoor| replace:: ``test=cl32_backdoor``
+.. |resets| replace:: ``test=resets``
+.. |regport| replace:: ``test=regport``
+.. |dr_cases| replace:: ``test=dr_cases``
+.. |hazards| replace:: ``test=hazards``

@@ -1,0 +1,290 @@
+Sweetgrass-DTE integration notes
+================================
+
+Sweetgrass-DTE (``dte_top``) is one DDR5 subchannel target for the tester ASIC,
+which places four copies, one for each subchannel of two DIMM slots. Each copy
+abuts its PHY on the west edge and takes the host's backdoor and register port
+on the north edge. Inside, eight copies of the hardened bank-group partition
+``dte_bank_group`` sit in two rows across a central spine. The ports are
+described in the interface specification, and the floorplan and clocking in the
+design specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both levels from the routed layouts and
+writes them to ``build/handoff/dte_top/`` and ``build/handoff/dte_bank_group/``.
+It runs the flow first wherever a layout is out of date. The views come from
+the same databases that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files (``dte_top``, and likewise ``dte_bank_group``)
+     - Notes
+   * - GDS
+     - ``dte_top.gds``
+     - the top with the eight partitions, the standard cells and the SRAMs
+       merged in
+   * - LEF
+     - ``dte_top.lef``
+     - abstract with pins, supply pins and obstructions
+   * - Liberty
+     - ``dte_top_ss.lib``, ``dte_top_ff.lib``, ``dte_top_tt.lib``
+     - one timing model per corner
+   * - Netlist
+     - ``dte_top.v``
+     - final netlist with scan chains, clock tree and repair buffers,
+       partitions as instances
+   * - SPEF
+     - ``dte_top.spef``
+     - extracted parasitics of the level's own nets
+   * - SDC
+     - ``dte_top.func.sdc``, ``dte_top.shift.sdc``
+     - the constraints of each mode, as signed off
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - Use
+   * - ``ss``, slow
+     - 0.63 V, 100 C
+     - setup and hold, with 5% OCV
+   * - ``ff``, fast
+     - 0.77 V, 0 C
+     - hold
+   * - ``tt``, typical
+     - 0.7 V, 25 C
+     - power and IR drop
+
+ASAP7 has one set of extraction rules, so one SPEF per level serves every
+corner. Each Liberty file is written in a session with only its own corner
+loaded, because with several loaded the fast view takes the slow
+clock-to-output and hides hold misses. The views are also written from
+constraints without driving cells on the inputs, so that no arc includes the
+clock port's driver.
+
+The SRAMs' timing rests on the kit's typical-only views, so figures that depend
+on it are estimates.
+
+DFI pin order
+-------------
+
+Every DFI pin, ``clk`` and ``rst_n`` lie on the west edge within the spine's
+height, in one column on M4. Pins are 0.144 um apart (three M4 tracks), so the
+356 pins span 51.1 um of the 55 um spine, and ``clk`` lies at the spine's
+centre line. The p0 pins lie south of ``clk`` and the p1 pins north of it in
+mirror order, so every p1 pin is as far north of ``clk`` as its p0 twin is
+south. Counting outward from ``clk``, each side holds the address from bit 0,
+the chip select, the write-data enable, the write data from bit 0, the
+read-data valid and the read data from bit 0. ``rst_n`` is the southernmost
+pin. Pin *i* counted from the south lies (*i* - 179) x 0.144 um above ``clk``.
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+
+   * - Pins
+     - Signal
+     - Direction
+     - Offset from ``clk`` (um)
+   * - 1
+     - ``rst_n``
+     - in
+     - -25.632
+   * - 2 to 81
+     - ``dfi_rddata_p0[79]`` down to ``dfi_rddata_p0[0]``
+     - out
+     - -25.488 to -14.112
+   * - 82
+     - ``dfi_rddata_valid_p0``
+     - out
+     - -13.968
+   * - 83 to 162
+     - ``dfi_wrdata_p0[79]`` down to ``dfi_wrdata_p0[0]``
+     - in
+     - -13.824 to -2.448
+   * - 163
+     - ``dfi_wrdata_en_p0``
+     - in
+     - -2.304
+   * - 164
+     - ``dfi_cs_p0``
+     - in
+     - -2.160
+   * - 165 to 178
+     - ``dfi_address_p0[13]`` down to ``dfi_address_p0[0]``
+     - in
+     - -2.016 to -0.144
+   * - 179
+     - ``clk``
+     - in
+     - 0
+   * - 180 to 193
+     - ``dfi_address_p1[0]`` to ``dfi_address_p1[13]``
+     - in
+     - 0.144 to 2.016
+   * - 194
+     - ``dfi_cs_p1``
+     - in
+     - 2.160
+   * - 195
+     - ``dfi_wrdata_en_p1``
+     - in
+     - 2.304
+   * - 196 to 275
+     - ``dfi_wrdata_p1[0]`` to ``dfi_wrdata_p1[79]``
+     - in
+     - 2.448 to 13.824
+   * - 276
+     - ``dfi_rddata_valid_p1``
+     - out
+     - 13.968
+   * - 277 to 356
+     - ``dfi_rddata_p1[0]`` to ``dfi_rddata_p1[79]``
+     - out
+     - 14.112 to 25.488
+
+Each 80-bit phase word holds two 40-bit beats, the earlier in bits [39:0], and
+a beat is {ECC[7:0], data[31:0]}. DQ *j* therefore appears at bits *j* and
+40 + *j* of each phase word, and CB *k* at bits 32 + *k* and 72 + *k*. The
+block's pin positions are in its LEF, which is the reference once the layout
+exists.
+
+The backdoor, register-port and test pins lie on the north edge on M7. Their
+order is set by the top's flow and appears in the LEF.
+
+Clock insertion
+---------------
+
+The tester's clock tree must balance the four emulators with the PHY's DFI
+flops. The DFI budgets (320 ps in and out) count from the mean clock arrival at
+the block's DFI port registers. Deliver ``clk`` to the block's pin early by the
+block's mean insertion to those registers, so that they and the PHY's DFI
+flops see one edge. Every copy of the block has the same layout and so the
+same insertion.
+
+.. list-table:: Insertion from the ``clk`` pin, slow corner with 5% late derate
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Measured
+   * - mean arrival at the DFI port registers
+     - 530 ps
+     - from flat timing of the routed block
+   * - arrival at any flop or SRAM, in all eight partitions
+     - at most 590 ps (the specification's cap), 530 ps planned
+     - from flat timing of the routed block
+   * - spread across the core's flops (skew)
+     - at most 100 ps
+     - from flat timing of the routed block
+
+The budget splits into 300 ps from the pin to each partition's clock pin and
+230 ps inside the partition, and the top's own registers are balanced to the
+same figure. The fast corner's insertion and the measured figures of both
+corners are filled in from the first routed flat timing, and the Liberty views
+carry them too.
+
+``reg_clk`` is asynchronous to ``clk`` and needs no balancing. In shift mode
+both clocks run at 10 ns. The views assume a driver as strong as
+``BUFx4_ASAP7_75t_R`` on every input, the clocks included, and 5 fF on every
+output.
+
+Partition port budgets
+----------------------
+
+The partition is timed on its own against these budgets, counted from the mean
+clock arrival at its port registers, with ``BUFx4_ASAP7_75t_R`` driving every
+input and 5 fF on every output. The top's share of 400 ps covers its launching
+or catching register, the spine's wire and the skew allowed between the levels,
+and leaves the partition 482 ps of the 909 ps period less 27 ps of uncertainty.
+The design specification, section Timing budgets, derives the figure. The
+budgets are revised once from flat timing of the routed top, and the revision
+is recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Top's share
+     - At the top
+   * - ``cmd0_*``, ``cmd1_*``, ``launch_valid``
+     - in
+     - 400 ps
+     - spine repeater under the column
+   * - ``wr_valid``, ``wr_drop``, ``wr_data``
+     - in
+     - 400 ps
+     - spine repeater under the column
+   * - ``bd_req_valid``, ``bd_req_write``, ``bd_req_bank``, ``bd_req_word``,
+       ``bd_req_data``
+     - in
+     - 400 ps
+     - backdoor dispatch
+   * - ``cfg_select``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 400 ps
+     - configuration master
+   * - ``rst_n``
+     - in
+     - 400 ps
+     - last stage of the reset pipeline
+   * - ``rd_valid``, ``rd_data``
+     - out
+     - 400 ps
+     - column merge register
+   * - ``bd_req_ready``, ``bd_rsp_valid``, ``bd_rsp_data``
+     - out
+     - 400 ps
+     - backdoor port
+   * - ``cfg_rdata``
+     - out
+     - 400 ps
+     - configuration master
+   * - ``viol_valid``, ``viol_code``, ``viol_bank``
+     - out
+     - 400 ps
+     - violation log
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 400 ps in functional mode, 2.5 ns of 10 ns in shift mode
+     - the top's scan pins, or the partition's own next chain
+
+Flat timing
+-----------
+
+The statement of work asks for flat timing with extracted parasitics across
+both levels, since the partition's Liberty view leaves out its inner paths. Read
+the top's and the partition's netlists, link ``dte_top``, read the top's SPEF
+and the partition's SPEF once for each of ``u_bg0`` to ``u_bg7`` (with
+``-path``), then the top's constraints of each mode. The project's flat timing
+script does this for each corner and mode, and its results, with the insertion
+of every placement, are recorded in ``runs/``.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS`` on its M9 straps, and the top's
+grid reaches down to the partitions' M5 and M6 straps. The static IR budget of
+3% per rail is shared as 2.5% for the top and 0.5% for each partition. The
+top's share assumes that each rail is fed by bumps 50 um apart, each over its
+16 um pad on the M9 straps. If the chip feeds the block differently, the top's
+drop must be run again on that feed. Every SRAM counts as active for IR
+analysis, which gives 224 mW for the 64 SRAMs of one block.
+
+Resets, register port and scan
+------------------------------
+
+``rst_n`` and ``reg_rst_n`` may be asserted asynchronously and are released
+through the block's own synchronizers. Hold register accesses while you reset
+the core, because an access caught by the reset can be performed twice (the
+interface specification, section Resets).
+
+The block has ten scan chains (``scan_in[9:0]`` to ``scan_out[9:0]``). Chains 0
+to 7 run through the partitions, chain 8 holds the top's ``clk`` flops and chain
+9 its ``reg_clk`` flops. In shift mode ``scan_en`` and ``test_mode`` are 1 and
+every clock runs at 10 ns.

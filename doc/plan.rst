@@ -1,0 +1,698 @@
+Sweetgrass-DTE design specification
+===================================
+
+Sweetgrass-DTE is the DDR5 DIMM target emulator of a memory-controller
+validation tester. It stands in for one DDR5-4400 subchannel (32 data and 8 ECC
+bits) behind a PHY, and the tester ASIC carries four of them, one for each
+subchannel of two DIMM slots. A controller under test drives DFI 5.0 commands
+and write data into the block at a 1:2 ratio. The block returns read data at
+exactly the programmed CAS latency from 64 single-port SRAMs, checks the
+controller's timing and logs what it breaks. A tester host loads and unloads
+the emulated pages through a 160-bit backdoor and programs the block through a
+slow register port.
+
+The block is built in ASAP7 for a 909 ps clock (1.1 GHz). It has one top level
+(``dte_top``) with a central spine and eight copies of one hardened bank-group
+partition (``dte_bank_group``), about 176,000 cells in all. The storage follows
+the shared SRAM buffer of *Design and Implementation of a High Performance
+Storage Leveraging the DRAM Host Interface*, section 4.1.1. The live DFI side
+always wins the SRAM, and each bank has its own SRAM controller, so backdoor
+traffic never moves a live access.
+
+You will find the ports, encodings, register map, latencies and hazards in the
+interface specification, which is the contract between the RTL, the model and
+the testbench. Where a figure below comes from a run that has not been made
+yet, it is marked as an estimate from the plan, and it is replaced by the
+measured figure together with the run that produced it.
+
+Normal operation
+----------------
+
+The controller sees an ordinary DDR5 subchannel. An ACT opens a row in one bank
+and the partition compares that row with the bank's window table at once. A RD
+or WR then needs only a column range compare and a slot add to find its burst
+among the 64 bursts that the bank stores. The top's return scheduler launches
+each read so that its first beat leaves the DFI at exactly CL nCK after the
+command. Write data is paired with its WR by time, in the slot that starts at
+the command's nCK plus CWL plus a programmed PHY offset, so a missing or stray
+burst never shifts later writes.
+
+The block moves one 640-bit burst (16 beats of 40 bits) every 4 DFI cycles,
+read or write, whenever the DDR5 timing allows it. That is the subchannel's
+176 Gb/s (640 bits in 4 x 909 ps), and it needs tCCD_S of 8 nCK between bank
+groups. A burst takes its bank's SRAM for 4 cycles, one 160-bit word a cycle,
+while tCCD_L is 11 nCK (5.5 cycles) within a bank group. Legal traffic
+therefore leaves idle SRAM cycles in every bank, and the backdoor uses them.
+
+The host's backdoor accesses one 160-bit SRAM word at a time and never moves a
+return slot. Register accesses cross from ``reg_clk`` into ``clk``, where every
+register lives. Every timing violation that the block detects goes to an
+8-entry log that the host reads through the register port.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate from the plan)
+   * - Top
+     - ``dte_top``
+     - one, with the spine logic
+     - 16,000
+   * - Partition
+     - ``dte_bank_group``
+     - ``u_bg0`` to ``u_bg7``, one layout placed 8 times with no parameter
+       override
+     - 20,000 each
+
+The top decodes the bank group of every command, so each partition receives
+only its own commands and needs no identity input. Two commands for one bank
+group can end in the same DFI cycle (a RD ending in p0 and a PRE in p1), so the
+partition has one command lane for each phase. A command travels on the lane
+of the phase that holds its last CA cycle.
+
+The top contains these units, all in the spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Place
+   * - DFI front end
+     - input registers and command assembly, including two-cycle commands
+       that start in p1 and end in p0 of the next DFI cycle
+     - west end
+   * - Command decoder
+     - decode, MR0 to MR63 and MRR, CL from MR0 and CWL as CL minus 2
+     - west end
+   * - Cross-bank checker
+     - tRRD_S, tRRD_L, tFAW, tCCD_S, tCCD_L, tCCD_L_WR, refresh debt
+       against tREFI and RFM counts, all in nCK
+     - spine
+   * - Return scheduler
+     - reads with their due cycle, ``launch_valid`` to the partition and the
+       crossbar's partition select
+     - west end
+   * - Read crossbar
+     - pipelined AND-OR merge of the eight ``rd_data`` buses, phase alignment
+       and MRR insertion, DFI output register
+     - along the spine
+   * - Write path
+     - slot pairing, realignment into 160-bit words, ``wr_valid`` and
+       ``wr_drop`` per word
+     - west end
+   * - Backdoor port
+     - per-partition credits, dispatch and an in-order response queue
+     - spine, below the north pins
+   * - Register bridge
+     - four-phase handshake from ``reg_clk`` into ``clk`` and the
+       configuration master that drives ``cfg_*``
+     - spine, below the north pins
+   * - Violation log
+     - 8 entries with timestamp, class, bank group, bank and overflow count
+     - spine
+   * - Reset pipeline
+     - synchronizer and the stages that take ``rst_n`` to every partition
+     - spine
+
+Each partition contains these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Port registers
+     - every partition port is registered next to its pin
+   * - Bank state and checks
+     - open row per bank, tRCD, tRP, tRAS, tRC, tRTP, tWR, closed-bank,
+       open-bank and refresh checks, counted in nCK
+   * - Window table
+     - ``WINDOW_DEPTH`` entries per bank, each with a row, a first column, a
+       length, a first slot and an error-injection pattern, and a hit vector
+       per bank set at ACT
+   * - Read FIFO and write queue
+     - looked-up reads popped by ``launch_valid``, looked-up writes drained by
+       ``wr_valid`` and ``wr_drop``
+   * - Backdoor queue
+     - four requests, at most one SRAM access a cycle, one response each in
+       order
+   * - SRAM arbiter
+     - one per bank, a live read or write always first
+   * - Read stage
+     - a capture register per bank, the 4:1 bank mux with error injection
+       into the output register, and a second 4:1 mux without injection into
+       the backdoor response register
+   * - Violation reporter
+     - one pending bit per bank and class, one report a cycle
+   * - Configuration registers
+     - the partition's timing registers and fill pattern
+
+Read pipeline
+-------------
+
+The worst case for the read path is a RD at CL 32 whose first CA cycle falls in
+p1, since its second CA cycle arrives a DFI cycle later. In the table, edge 1
+is the ``clk`` edge that samples that first CA cycle (p1 of DFI cycle 1, nCK 3).
+The first beat is due in nCK 35, which is p1 of DFI cycle 17. The DFI output
+register loads it at edge 16 and the PHY samples it at edge 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 1
+     - DFI input register, first CA cycle
+     - top, west end
+   * - 2
+     - second CA cycle captured
+     - top
+   * - 3
+     - decode, cross-bank check, scheduler entry
+     - top
+   * - 4
+     - command and launch issue register
+     - top
+   * - 5
+     - spine repeater
+     - spine, under the column
+   * - 6
+     - partition port register
+     - partition
+   * - 7, 8
+     - column match and slot encode
+     - partition
+   * - 9
+     - bank-read launch, the SRAM samples its address
+     - partition, SRAM row
+   * - 10
+     - SRAM data into the bank's capture register
+     - partition, pin channel
+   * - 11
+     - bank mux and error injection into the output register
+     - partition, logic band
+   * - 12
+     - column merge of the upper and lower partition
+     - spine, under the column
+   * - 13
+     - pair merge
+     - spine
+   * - 14
+     - final merge
+     - spine, west end
+   * - 15
+     - phase alignment and MRR insertion
+     - top, west end
+   * - 16
+     - DFI output register
+     - top, west end
+
+Launch to first beat is 7 cycles for every one of the 32 banks, inside the
+specification's 9. Partitions beside the PHY pass the same register stages as
+those at the east end, so no bank needs its own latency. A larger CL only
+delays ``launch_valid`` in the scheduler. The SRAM samples the addresses of the
+burst's four words at edges 9 to 12, and the DFI output register loads the
+words at edges 16 to 19, two beats a phase. A RD whose two CA cycles fall in
+one DFI cycle has one spare cycle against this case, which the scheduler
+absorbs.
+
+The SRAM output is valid only in the cycle after a read, so each bank's capture
+register loads in exactly that cycle. The live path then runs through the bank
+mux and the error-injection XOR. A backdoor read granted beside a live read of
+another bank leaves through the second mux, and a backdoor unload never picks
+up a window's error pattern.
+
+Write pipeline
+--------------
+
+Write data follows the spine in the other direction in 7 edges for both
+phases. Edge 1 samples the word's first phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 1
+     - DFI input register
+     - top, west end
+   * - 2
+     - second phase, and a one-cycle wait for a word that starts in p0
+     - top, west end
+   * - 3
+     - realignment into a 160-bit word
+     - top, west end
+   * - 4
+     - spine repeater
+     - spine, under the column
+   * - 5
+     - partition port register
+     - partition
+   * - 6
+     - write register
+     - partition, pin channel
+   * - 7
+     - SRAM write
+     - partition, SRAM row
+
+A word whose phases span two DFI cycles needs edge 2 to collect its second
+phase, and a word that starts in p0 waits there for one cycle. Every word
+therefore reaches its SRAM 6 edges after its first phase is sampled, and the
+same-word ordering rules of the interface specification (section Backdoor)
+follow from that figure.
+
+Memories
+--------
+
+Each partition holds four banks, and each bank has one 256x128 SRAM for data
+beats and one 256x32 SRAM for ECC beats. One SRAM word holds four beats (160
+bits), so a burst is four words and a bank stores 64 bursts. The block has 64
+macros in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Per partition
+     - Clock to output
+     - Power for IR analysis
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 4
+     - 218 ps
+     - 5 mW
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 4
+     - 218 ps
+     - 2 mW
+
+The kit has only a typical timing view of these macros, so every figure that
+rests on them is an estimate, and timing applies a 10% derate to them.
+
+The kit's simulation models OR write data into the array and start at X, so a
+word written with ones and then zeros still reads ones (the design review,
+DR-10). The project has its own model of each macro in ``sim/models/``. It
+overwrites the word on a write and gives X at the output in any cycle after one
+without a read. Every simulation, of RTL and of netlists, uses these models.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - the PHY, on the west edge
+     - core clock of the top and every partition
+   * - ``reg_clk``
+     - 4 ns (250 MHz)
+     - the host, on the north edge
+     - asynchronous to ``clk``
+   * - shift mode
+     - 10 ns (100 MHz)
+     - both clock pins
+     - every clock, with ``scan_en`` and ``test_mode`` at 1
+
+``clk`` runs from its pin on an M6 trunk with a non-default rule (double width
+and spacing) along the spine to the centre of the die. A balanced tree then
+drives the eight partition clock pins, which sit at the middle of each
+partition's spine edge, and the spine's register clusters. The DFI registers
+beside the pin take their clock from the same balanced tree and not straight
+from the pin, because the port budgets count from the mean clock arrival at
+the port registers. SRAM clock pins hang on the register tree inside the
+partition, not on a separate macro tree, to keep the read and write paths free
+of skew between macro and capture register.
+
+The specification caps insertion at 590 ps from the ``clk`` pin to every flop
+and SRAM, at every corner and in all eight placements, so that the tester's
+tree can balance the four emulators with the PHY's DFI flops. The budgets
+below include the 5% late derate at the slow corner (the design review,
+DR-13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget with derate (ps)
+     - Same without derate (ps)
+   * - ``clk`` pin to a partition clock pin
+     - 300
+     - 286
+   * - partition clock pin to any flop or SRAM
+     - 230
+     - 219
+   * - total
+     - 530
+     - 505
+   * - margin to the 590 ps cap
+     - 60
+     -
+
+The longest branch from the pin to a partition clock pin is about 600 um
+(325 um of trunk to the die centre, 243 um to the centre of an outer column
+and 28 um across half the spine). The top's budget allows about 0.5 ps per um
+of repeated M6 wire. Inside the partition the farthest sink is an SRAM at the
+far edge, about 200 um from the clock pin. The top's own spine registers are
+balanced to the same 530 ps as the partitions' registers. Core skew must stay
+within 100 ps.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in the
+``clk`` domain. A reset pipeline then takes it to every partition and to the
+top's units through the same number of stages, so all 32 banks and the top
+leave reset in one stated cycle. ``reg_rst_n`` has its own synchronizer in
+``reg_clk`` and resets only the register port's ``reg_clk`` side. Every other
+flip-flop uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The cycle at which each port accepts traffic again, and
+what a reset of one domain does to the other, are given in the interface
+specification, section Resets.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with ASAP7's SDFH flops. SDFHx1 has only an inverted
+output, so the chains invert from flop to flop. Each partition has four chains
+(``scan_in[3:0]`` to ``scan_out[3:0]``), stitched by location after a first
+global placement. The top has ten chains. Chain *k* (0 to 7) enters at
+``scan_in[k]``, passes through the four chains of ``u_bg``\ *k* in series and
+leaves at ``scan_out[k]``. Chain 8 holds the top's own ``clk`` flops and chain 9
+its ``reg_clk`` flops, so every chain stays within one clock domain. No chain
+ends on the first stage of a synchronizer.
+
+Clock gates are instances of the project's wrapper around
+``ICGx1_ASAP7_75t_R``, with the gate's test enable (SE) on ``test_mode`` so
+that gated registers shift in test mode. They gate the window-table entries,
+the configuration registers, the violation log and the MR file. Each gate's
+enable is the write strobe OR the reset. A gate enabled by the write strobe
+alone passes no edge during reset, and its registers would leave reset at X
+(the design review, DR-4).
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Utilization is the area of standard cells and macros over the core area,
+counted at the floorplan on the scan netlist. The statement of work holds the
+partition at 54% and its aspect ratio between 1.2 and 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Macro area
+     - 4 x 16.72 x 84 + 4 x 8.36 x 42
+     - 7,022 um2
+   * - Cell area (estimate from the plan)
+     - 20,000 cells at an average of 0.15 um2
+     - 3,000 um2
+   * - Core area
+     - (7,022 + 3,000) / 0.54
+     - 18,560 um2
+   * - Outline at aspect 1.25
+     - sqrt(18,560 x 1.25) by sqrt(18,560 / 1.25)
+     - 152 x 122 um
+   * - Utilization
+     - 10,022 / (152 x 122)
+     - 54.0%
+
+The first synthesis replaces the cell estimate, and the flow computes the
+outline from the netlist's area at the same aspect, rounded to the row height
+(0.27 um) and the site width (0.054 um). Each 100 um2 of cells adds 185 um2 of
+core. Note that the scan flops are large (SDFHx1 is 0.36 um2), so a partition
+of about 6,000 flops can come out above the estimate. The hold buffers (about
+five on each of the 720 SRAM inputs) and the clock tree are added after the
+floorplan and are not in the 54%.
+
+Two things bound the aspect. The width must hold four banks of 25.1 um of
+macros and a pin channel each. The top stays within its 2.2:1 only while
+the partition's aspect is at most 1.29 (see Top below). An aspect of 1.25 meets
+both.
+
+The eight SRAMs stand upright in one row along the partition's far edge, away
+from the spine, banks 0 to 3 from west to east. In each bank one macro is
+mirrored about the y axis, so that the pins of its 256x128 and its 256x32
+face one shared pin channel, and that bank's capture and write registers sit
+in the channel. Both macros have their read outputs at the spine end of their
+pin edge, which keeps the read path into the capture registers short. Of the
+152 um width, 100.3 um is macros and about 2 um separates the banks and the
+edges, so each pin channel is about 10 um wide. A wider channel widens the
+partition past the aspect of 1.29 that the top can take. The stock tap
+insertion gives no taps to rows under 14 um beside a macro, so the flow taps
+the pin-channel rows itself, at each end of every row.
+
+The logic band runs along the spine edge, between the SRAM row and the spine
+(about 36 um of the 122 um height), with the read mux and the port registers
+at its centre near ``rd_data``. Every port is on the long edge that faces the
+spine. A partition has about 820 ports, which fit on M3 and M5 over the middle
+120 um of that edge at about 0.15 um apart. The lower row uses the same layout mirrored
+about the x axis, so its pins face the spine too and each column's upper and
+lower pins line up. The partition routes signals on M1 to M6, and its M5 and
+M6 power straps are its supply pins.
+
+Top
+~~~
+
+The top places the eight partitions in two rows of four across a central
+horizontal spine. The upper row holds ``u_bg0`` to ``u_bg3`` from west to east
+and the lower row ``u_bg4`` to ``u_bg7``, mirrored about the x axis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Width
+     - 4 x 152 + 3 channels x 10 + 2 ends x 6
+     - 650 um
+   * - Spine height
+     - east-west tracks, see below
+     - 55 um
+   * - Height
+     - 2 x 122 + 55 + 2 halos x 1 + 2 edges x 2
+     - 305 um
+   * - Aspect ratio
+     - 650 / 305
+     - 2.13
+
+The channels between columns are 10 um, within the specification's 12 um, and
+carry no logic. The 6 um at each end leaves room for the die edge's pin
+access and the power grid's edge, and a halo of about 1 um keeps the spine's
+cells off the partitions. In general the aspect is
+(4 x 122 x *r* + 42) / 305 for a partition of aspect *r* and height 122 um, so
+the top stays between 1.8 and 2.2 only for *r* up to 1.29.
+
+The spine height is set by east-west tracks, because the partitions block
+every horizontal layer up to M6. The busiest cut crosses the spine just west
+of the first column, with all eight partitions beyond it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals across the cut
+     - Count
+   * - command lanes, shared (2 x 32)
+     - 64
+   * - write data, shared
+     - 160
+   * - backdoor request, shared (write, bank, word, data)
+     - 171
+   * - configuration, shared (write, address, write data)
+     - 42
+   * - per-partition strobes (7 x 8)
+     - 56
+   * - read return, two merged buses (2 x 161)
+     - 322
+   * - backdoor response, merged like the read return (2 x 161)
+     - 322
+   * - configuration read data, merged (2 x 32)
+     - 64
+   * - credits and violations (8 x 8)
+     - 64
+   * - total
+     - 1,265
+
+M4 and M6 give 20.8 and 15.6 tracks per um. M2 is left to the spine cells'
+own wiring. With the long buses at 65% of the M4 and M6 tracks, 1,265 signals
+need 1,265 / (0.65 x 36.4) = 53.5 um. Rounded up for the clock trunk and the
+M6 power straps, the spine is 55 um high. Its 35,000 um2 is far more than the
+top's 16,000 cells need, so tracks and not cell area set the height.
+
+All DFI pins, ``clk`` and ``rst_n`` lie on the west edge within the spine's
+height, with ``clk`` at their centre. The integration notes give the order.
+Backdoor, register and test pins lie on the north edge and reach the spine on
+M7 over the upper partitions, which is free because the partitions stop at
+M6. The top routes signals on M1 to M7, and M8 and M9 carry power.
+
+Power grid and IR drop
+----------------------
+
+The specification limits static IR drop to 3% per rail. The drops of the two
+levels add, so the partition is given 0.5% and the top 2.5% (3.5 mV and
+17.5 mV at the typical corner's 0.7 V).
+
+For IR analysis every SRAM counts as active, at 5 mW per 256x128 and 2 mW per
+256x32. That is 28 mW per partition and 224 mW for the block. Over a
+partition's SRAM row (152 um by 88 um with its halo) it is about 2.1 W/mm2,
+which makes the top's grid, not the partition's, the one at risk (the design
+review, DR-8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Feed
+   * - Partition
+     - M1 and M2 rails, M5 and M6 straps
+     - over its M5 and M6 straps, which are its supply pins
+   * - Top
+     - M1 and M2 rails in the spine, M5 and M6 straps in the spine, M8 and M9
+       over the whole die, vias down to the partitions' M6 straps
+     - bumps on each rail 50 um apart, each fed over its 16 um pad on the M9
+       straps
+
+Scaling a comparable ASAP7 grid by power density, feeding each bump over its
+pad gives about 1.7% at the top, and a single point per bump about 3.5%. These
+are estimates from the plan. The top's static IR drop is run as soon as its
+grid exists, and the result goes into ``runs/``.
+
+Timing budgets
+--------------
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and hold at
+the slow and fast corners, with 27 ps of clock uncertainty for setup and 8 ps
+for hold. Placed slow-corner timing must come within 5% of the period (45 ps)
+before the first full run. SLVT cells are limited to 28% of cells, so the
+critical partition stages are split to close with RVT and LVT cells.
+
+.. list-table:: Partition stages (allocations, slow corner)
+   :header-rows: 1
+
+   * - Stage
+     - Edges
+     - Allocation
+     - Left of 882 ps
+   * - SRAM input, from the slot-encode or write register to the SRAM pin,
+       through about five hold buffers
+     - 8 to 9, 6 to 7
+     - 250 ps of wire and buffers, 50 ps SRAM setup
+     - 582 ps
+   * - SRAM read, from the SRAM clock to the capture register
+     - 9 to 10
+     - 240 ps SRAM (218 ps and the 10% derate), 100 ps of wire and setup
+     - 542 ps
+   * - Bank mux, from the capture register to the output register
+     - 10 to 11
+     - 60 ps clock to output, 150 ps for about 100 um of wire, 200 ps for the
+       4:1 mux and XOR, 40 ps setup
+     - 432 ps
+
+882 ps is the period less the setup uncertainty. These allocations are
+estimates from the plan until the placed read path is reported at the slow
+corner.
+
+The top's ports are timed against the mean clock arrival at their registers,
+with ``BUFx4_ASAP7_75t_R`` as the driver and 5 fF as the load. Every input and
+output is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input and output delay
+     - Note
+   * - DFI
+     - 320 ps
+     - the PHY abuts the west edge
+   * - Backdoor
+     - 500 ps
+     - the host fabric is across the die
+   * - Register port
+     - 1.6 ns
+     - of the 4 ns ``reg_clk`` period
+   * - Every port in shift mode
+     - 2.5 ns
+     - of the 10 ns shift period
+
+The partition's port budgets are derived from the top's paths across the
+boundary. Every partition input is launched by a spine register under its
+column, and every output is caught by a column merge register or another spine
+register beside the partition's edge. The top's share of such a path is about
+70 ps of clock to output, up to 100 um of buffered wire across the spine (about
+120 ps) and the 100 ps of skew allowed between the two levels' registers, which
+is 290 ps. Rounded up to 400 ps, it leaves 909 - 27 - 400 = 482 ps inside the
+partition, where each port register sits beside its pin. Inputs and outputs
+take the same figure. The integration notes give the table, which is revised
+once from flat timing.
+
+Window depth
+------------
+
+``WINDOW_DEPTH`` in the shared package sets the number of window entries per
+bank, and with it most of the partition's logic. Each entry holds 97 bits
+(valid, mode, row, first slot, length, first column, 40-bit lane mask and
+16-bit beat mask), so one step of depth adds about 390 flip-flops and their
+compare logic to a partition. Throughput does not depend on the depth.
+
+The plan starts at 8, and any depth from 4 to 16 builds. After the first
+synthesis at 8, the partition is synthesized at a second depth, and the depth
+whose cell count comes nearest 20,000 per partition is chosen and confirmed by
+a third synthesis. The chosen depth, the counts and the runs that gave them are
+recorded in ``runs/``.
+
+Budgets and status
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Status
+   * - Cells
+     - partition 20,000, top 16,000, block 176,000 (the limits' ceilings are
+       twice these)
+     - estimate from the plan
+   * - Partition outline
+     - 152 x 122 um at 54.0%
+     - estimate from the plan, recomputed from the first synthesis
+   * - Top outline
+     - 650 x 305 um, aspect 2.13
+     - estimate from the plan, recomputed with the partition
+   * - Clock insertion
+     - 300 ps top, 230 ps partition, 60 ps margin
+     - estimate from the plan
+   * - Core skew
+     - 100 ps
+     - specification
+   * - IR drop
+     - 0.5% partition, 2.5% top
+     - specification's split, top estimate 1.7%
+   * - SLVT
+     - at most 28% of cells, counted by the project's own script
+     - specification
+   * - Hold buffers
+     - about 5 per SRAM input, 720 inputs per partition
+     - estimate from the plan
