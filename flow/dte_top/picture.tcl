@@ -1,0 +1,15 @@
+# Top layout picture
+
+source [file dirname [file normalize [info script]]]/settings.tcl
+
+# Read the layout
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $::env(PARTITION_LEF)
+read_def $::env(DEF)
+
+# Draw the whole die without the power grid, so that cells and pins show
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+puts "Picture written to $::env(PICTURE)"

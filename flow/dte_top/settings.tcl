@@ -1,0 +1,76 @@
+# Top flow settings
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Keep SLVT out of repair, since synthesis holds its count under the cap
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+
+# Floorplan
+set partition_master dte_bank_group
+set aspect_range {1.8 2.2}
+set columns 4
+set channel_width 10.0
+set end_margin 6.0
+set edge_margin 2.0
+set partition_halo 1.08
+set core_margin 1.08
+
+# Size the spine for the east-west wires at its busiest cut, about 1,100
+# (read merges, write and backdoor buses, command lanes and configuration).
+# They run on M4 and M6 alone, because the partitions block every layer up to
+# M6 and M2 serves the cells, and about 55% of those tracks are left after
+# local wiring and the grid: 1,100 / (0.55 x 36.5 tracks/um) gives 55 um.
+set spine_signals 1100
+set spine_layers {M4 M6}
+set spine_track_share 0.55
+
+# Pins
+set west_pin_layer M4
+set west_pin_tracks 3
+set north_pin_layer M7
+set north_pin_tracks 4
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Power grid
+set rail_layers {M1 M2}
+set rail_width 0.018
+set spine_strap_layer M5
+set spine_strap_width 0.12
+set spine_strap_pitch 10.8
+set power_layers {M8 M9}
+set power_strap_width 1.6
+set power_strap_pitch 21.6
+set upper_cut_pitch 0.114
+set tap_distance 25
+
+# Scan
+set scan_flop_map {}
+foreach vt {R L SL} {
+    foreach drive {1 2 3} {
+        lappend scan_flop_map DFFHQNx${drive}_ASAP7_75t_$vt SDFHx${drive}_ASAP7_75t_$vt
+    }
+}
+set scan_clock_chains {clk 8 reg_clk 9}
+set scan_band_height 5.4
+
+# Placement
+set place_density 0.60
+set setup_goal_ps -45
