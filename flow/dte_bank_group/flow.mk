@@ -1,0 +1,69 @@
+# Bank-group physical flow
+
+BG_FLOW := flow/dte_bank_group
+BG_OUT := build/dte_bank_group
+BG_NETLIST ?= $(BG_OUT)/synth.v
+BG_SDC ?= constraints/dte_bank_group.func.sdc
+BG_SETTINGS ?= $(BG_FLOW)/settings.tcl
+BG_CORNERS := SS FF TT
+BG_COMMON := flow/common/checks.tcl flow/common/scan.tcl
+BG_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+
+BG_ENV = BG_SETTINGS=$(BG_SETTINGS) BG_NETLIST=$(BG_NETLIST) BG_SDC=$(BG_SDC) BG_RESULTS=$(BG_OUT)
+
+# Settings that every stage stamp records
+BG_STAMP_SETTINGS = --set "router=$$($(PNR) -version 2>/dev/null)" --set "threads=4" \
+  --set "netlist=$(BG_NETLIST)" --set "sdc=$(BG_SDC)" --set "settings=$(BG_SETTINGS)"
+
+.PHONY: floorplan-bg place-bg abstract-bg image-bg
+
+floorplan-bg: $(BG_OUT)/1_floorplan.odb
+place-bg: $(BG_OUT)/3_place.odb
+abstract-bg: $(BG_OUT)/abstract/dte_bank_group.lef
+image-bg: $(BG_OUT)/dte_bank_group.png
+
+# Stage input stamps, which change only with the content of the inputs
+$(BG_OUT)/stamps/1_floorplan.inputs: $(BG_NETLIST) FORCE
+	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_NETLIST) $(BG_SDC) /opt/signoff/sdc.tcl \
+	  $(BG_SETTINGS) $(BG_FLOW)/1_floorplan.tcl $(BG_COMMON) tools/tools.mk
+
+$(BG_OUT)/stamps/3_place.inputs: $(BG_OUT)/1_floorplan.odb FORCE
+	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/1_floorplan.odb $(BG_SDC) /opt/signoff/sdc.tcl \
+	  $(BG_SETTINGS) $(BG_FLOW)/3_place.tcl $(BG_COMMON) tools/tools.mk
+
+$(BG_OUT)/stamps/abstract.inputs: $(BG_OUT)/3_place.odb FORCE
+	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/3_place.odb $(BG_SDC) /opt/signoff/sdc.tcl \
+	  $(BG_SETTINGS) $(BG_FLOW)/abstract.tcl tools/tools.mk
+
+# Threads are pinned so that runs repeat exactly
+$(BG_OUT)/1_floorplan.odb $(BG_OUT)/3_place.odb $(BG_OUT)/abstract/dte_bank_group.lef: THREADS = 4
+
+# Floorplan with scan flops, SRAMs, taps, pins and grid
+$(BG_OUT)/1_floorplan.odb: $(BG_OUT)/stamps/1_floorplan.inputs
+	@mkdir -p $(BG_OUT)/logs
+	@echo "Floorplan of dte_bank_group from $(BG_NETLIST)"
+	$(BG_ENV) $(PNR_RUN) -log $(BG_OUT)/logs/1_floorplan.log $(BG_FLOW)/1_floorplan.tcl
+	@cat $(BG_OUT)/reports/1_floorplan.rpt
+
+# Placement with scan stitching and design repair
+$(BG_OUT)/3_place.odb: $(BG_OUT)/stamps/3_place.inputs
+	@mkdir -p $(BG_OUT)/logs
+	@echo "Placement of dte_bank_group"
+	$(BG_ENV) $(PNR_RUN) -log $(BG_OUT)/logs/3_place.log $(BG_FLOW)/3_place.tcl
+	@cat $(BG_OUT)/reports/3_place.rpt
+
+# Abstract and one timing model per corner, each corner in a session of its own
+$(BG_OUT)/abstract/dte_bank_group.lef: $(BG_OUT)/stamps/abstract.inputs
+	@mkdir -p $(BG_OUT)/logs
+	@set -e; for corner in $(BG_CORNERS); do \
+	  echo "Views of dte_bank_group at $$corner"; \
+	  $(BG_ENV) BG_CORNER=$$corner $(PNR_RUN) -log $(BG_OUT)/logs/abstract_$$corner.log $(BG_FLOW)/abstract.tcl; \
+	done
+
+# Picture of the placed design
+$(BG_OUT)/dte_bank_group.png: $(BG_OUT)/3_place.odb flow/common/layout_image.tcl
+	@mkdir -p $(BG_OUT)/logs
+	@echo "Picture of dte_bank_group"
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(BG_LEFS)" IMAGE_DEF=$(abspath $(BG_OUT)/3_place.def) IMAGE_PNG=$(abspath $@) \
+	  openroad -no_init -no_splash -exit flow/common/layout_image.tcl > $(BG_OUT)/logs/image.log 2>&1

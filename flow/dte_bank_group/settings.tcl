@@ -1,0 +1,87 @@
+# Bank-group partition settings
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set vt_flavors {R RVT L LVT SL SLVT}
+set cell_lefs {}
+foreach {flavor vt} $vt_flavors {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set data_master fakeram_256x128
+set ecc_master fakeram7_256x32
+set macro_lefs [list $platform/lef/$data_master.lef $platform/lef/$ecc_master.lef]
+
+# Liberty by corner
+proc corner_libs {corner} {
+  global platform vt_flavors data_master ecc_master
+  set libs {}
+  foreach {flavor vt} $vt_flavors {
+    foreach group {AO OA SIMPLE} {
+      lappend libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # The SRAMs have a typical view only, read at every corner.
+  lappend libs $platform/lib/NLDM/$data_master.lib $platform/lib/NLDM/$ecc_master.lib
+  return $libs
+}
+
+# Cells kept out of repair
+# SLVT is left to synthesis, which keeps its count under the specification's cap.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+
+# Floorplan
+set target_utilization 0.54
+set target_aspect 1.25
+set aspect_range {1.2 1.6}
+set core_margin 2.16
+set bank_count 4
+set channel_row_width 14.0
+set channel_mouth 6.0
+set bank_logic_pattern {g_bank\[([0-9]+)\]\.u_bank\.}
+set macro_row_halo {0.54 2.16}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Hold buffer room
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 5
+
+# Pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set centre_pin_span 34.0
+
+# Power grid
+set supply_nets {VDD power ^VDD$ VSS ground ^VSS$}
+set rail_width 0.018
+set strap_m5 {0.12 5.4 0.3}
+set strap_m6 {0.288 5.4 0.513}
+
+# Routing
+set signal_layers M2-M6
+
+# Scan
+set scan_chain_count 4
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_band_height 5.4
+
+# Placement
+set placement_density 0.62
+set placement_seed 1
+set setup_goal_ps -45
