@@ -15,7 +15,8 @@ Conventions
 * An edge is a rising edge of the clock named. "Edge *e*" of ``clk`` is the
   edge at which the input registers sample the pins.
 * Every input and output is registered next to its pin. An input sampled at
-  edge *e* is the input of DFI cycle *e*.
+  edge *e* is the input of DFI cycle *e*, and the output of DFI cycle *m* is
+  loaded at edge *m* - 1, so the PHY samples it at edge *m*.
 * A 160-bit word holds four 40-bit beats, beat *b* in bits
   [40\ *b* + 39 : 40\ *b*]. A beat is {ECC[7:0], data[31:0]}.
 * A burst (BL16) is 16 beats, four words, eight nCK, four DFI cycles.
@@ -307,14 +308,18 @@ legal and does nothing.
 
 Top checks: tRRD_S and tRRD_L (ACT to ACT in another or the same bank group),
 tFAW (an ACT less than tFAW after the fourth ACT before it), tCCD_S and tCCD_L
-(RD to RD or MRR, or WR to WR, in another or the same bank group) and
-tCCD_L_WR (WR to WR in the same bank group; tCCD_L then does not apply).
+(RD to RD, or WR to WR, in another or the same bank group) and tCCD_L_WR (WR
+to WR in the same bank group; tCCD_L then does not apply). An MRR has no bank
+group, so only tCCD_S applies between an MRR and a RD or MRR. A RD or WR that
+is dropped for an overlap still counts for later tCCD checks.
 tCCD is checked at the top only. REF_LATE: every T_REFI nCK each bank index
 owes one more refresh; REFab pays one for all, REFsb one for its bank index;
-an entry is logged when any debt passes REF_POSTPONE. RFM_LATE: each ACT adds
-one to its bank's count, REFab and REFsb take RAA_REF_DEC off (not below
-zero), RFMab and RFMsb clear it; an entry is logged when an ACT takes a count
-past RAA_MMT.
+an entry is logged when a debt goes from REF_POSTPONE to REF_POSTPONE + 1.
+Debts stay within 0 to 15, and a refresh with no debt is not credited.
+RFM_LATE: each ACT adds one to its bank's count (up to 255), REFab and REFsb
+take RAA_REF_DEC off (not below zero), RFMab and RFMsb clear it; an entry is
+logged when an ACT takes a count from RAA_MMT to RAA_MMT + 1. PRE of a closed
+bank does not restart its tRP, and PREab and PREsb act only on open banks.
 
 Live read and write on one bank
 -------------------------------
@@ -331,14 +336,26 @@ both high. Every request, read or write, gets one response, in request order.
 A write's response carries zero data. Backdoor accesses use SRAM words
 directly: no window, fill pattern or error injection applies.
 
+``bd_req_ready`` is high at most every other cycle. The backdoor serves one
+bank group at a time: a request to another group waits at the top until every
+response of the current group has reached the top, and at most four requests
+are outstanding. ``bd_rsp_valid`` and ``bd_rsp_data`` hold while
+``bd_rsp_ready`` is low.
+
 A backdoor access takes its bank's SRAM in a cycle in which that bank has no
-live read or write, so it never moves a live return. Accesses to one SRAM word
-take effect in the order of their SRAM edges. A live read word is read at
-edge L + *k* for a launch at edge L, where the first beat leaves at edge
-L + 7; a live write word is written 6 edges after the edge that samples its
-first phase. A backdoor request that transfers at edge *b* reaches the SRAM
-at edge *b* + 6 when the partition's backdoor queue is empty and the bank is
-free then, and later otherwise. A backdoor access and a live access that would
+live read or write, so it never moves a live return. A bank counts as busy
+for every word of a launched read, fill words included, and for every
+``wr_valid`` word of a write queued to it, even one that hits no window.
+Accesses to one SRAM word take effect in the order of their SRAM edges. A
+live read word is read at edge L + *k* for a launch at edge L, where the first
+beat leaves at edge L + 7; a live write word is written 6 edges after the
+edge that samples its first phase. A backdoor request that transfers at edge
+*b* while no other backdoor request is outstanding reaches the SRAM at edge
+*b* + 6 when its bank is free then, and at the first free edge after
+otherwise. With other requests outstanding it reaches the SRAM later, after
+those ahead of it, and the order against a live access to the same word from
+edge *b* + 6 on is free: the backdoor read returns either version, and the
+word ends with either write. A backdoor access and a live access that would
 share an edge do not: the live one goes first.
 
 Register port
@@ -486,8 +503,13 @@ lowest class code, and clears that bit. A rule that fails while its bit is
 still pending (for example the same rule on both command lanes in one cycle)
 is reported as code LOST, which adds one to the overflow count and is not
 logged. The timestamp of an entry is the DFI cycle count at which the log
-takes it, so it trails the command by the pipeline and by any wait behind
-other sources.
+takes it, counted from 0 at edge *E* + 6 after the core reset, so it trails
+the command by the pipeline and by any wait behind other sources. Within one
+top source, when several violations arise in one cycle, the one of the
+earliest command is held and the rest add to the overflow count. Entries of
+top violations carry the command's bank group and bank; entries that have no
+bank (MRW, MRR, WR_DATA_STRAY, CL_UNSUPPORTED, REF_LATE) carry bank group 0
+and bank 0, except that REF_LATE carries the lowest late bank index.
 
 Class codes: 1 tRCD, 2 tRP, 3 tRAS, 4 tRC, 5 tRTP, 6 tWR, 7 CLOSED_BANK, 8
 OPEN_BANK, 9 REF_OPEN, 10 RW_COLLISION, 16 tRRD_S, 17 tRRD_L, 18 tFAW, 19
