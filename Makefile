@@ -138,11 +138,7 @@ signoff-function-top: designs
 CI_FUNCTION_CHECKS ?= lock,design,bench
 
 ci:
-	$(MAKE) signoff-function FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS)
-	$(MAKE) early-top
-	$(MAKE) early-bg-placed
-	$(MAKE) equiv-bg
-	$(MAKE) place-top check-floorplan
+	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
 
 # Full sign-off of every level, partition first
 # It fails until both levels have a routed layout. Both levels run, and the

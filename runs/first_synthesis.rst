@@ -38,10 +38,8 @@ Results
 
 The partition's eight SRAMs add 6,879.7 um2 by their Liberty area. Eight
 partitions and the top come to 169,612 cells against the 176,000 of the plan.
-The slack is synthesis's own estimate of the layout, before any repair::
-
-  Note: [FLOW-040] 18548 cells, 7266 of them registers, area 10288.7; the clock of 909 ps is met with 2 ps to spare
-  Note: [FLOW-040] 21300 cells, 6579 of them registers, area 3309.6; the clock of 909 ps is met with 4 ps to spare
+The slack is synthesis's own estimate of the layout, before any repair. The
+tool's summary lines are kept with the tool notes, in tools/logs/first_synthesis.txt.
 
 Both netlists hold only flops with a scan twin, apart from the eight
 asynchronous-clear flops of the top's synchronisers. Both synthesized
