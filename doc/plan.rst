@@ -662,6 +662,52 @@ whose cell count comes nearest 20,000 per partition is chosen and confirmed by
 a third synthesis. The chosen depth, the counts and the runs that gave them are
 recorded in ``runs/``.
 
+Protocol models
+---------------
+
+Two small Murphi models check the bank's message protocol and the partition's
+pipeline before the arbitration RTL. You run them with ``make model``, outside
+CI, in about four and a half minutes. Each case that plants a fault must end
+in its own error message, so the target also shows that each model checks
+something.
+
+The messages model follows one bank and one SRAM word, cycle by cycle: DFI
+commands, read due slots, write slots paired by time, and backdoor requests,
+where a message that a state doesn't expect is an error. It checks ownership
+of the SRAM edge, the data read against the last write in SRAM-edge order,
+response order and starvation. Under legal traffic a backdoor access waits at
+most 8 edges for its bank, and the model shows that bound is exact. It leaves
+out other banks and groups, phase 1, CL other than 32, bank timing, refresh,
+mode registers and the log, and its illegal runs have one illegal command and
+one backdoor request.
+
+The pipeline model follows the partition with two banks of one word each,
+bursts of two words, one command lane and queues of two, within a budget of
+three column commands and three backdoor requests. It checks that a live read
+returns at its fixed latency, that a backdoor read granted beside a live read
+of another bank is not lost (DR-12), that no two accesses own one SRAM edge,
+that every backdoor request gets one response, and that the partition empties
+within 8 edges of its last input, which stands in for a deadlock check. It
+leaves out ACT, PRE, refresh, window writes, MRR, timing checks, the log,
+error injection and configuration reads.
+
+The models settled these rules, which the interface specification states:
+
+* Every launched read holds its bank's SRAM edges, fill words included, and
+  every ``wr_valid`` word holds its edge even when it hits no window. A
+  dropped word frees its edge.
+* The backdoor queue issues strictly in order from its head, at most once an
+  edge, so a request behind a busy bank blocks those to other banks.
+* A live read and a live write word on one bank in one edge can only come
+  from illegal traffic (a RD 9 to 15 cycles after a WR to the same bank, since
+  no write-to-read turnaround is checked). The read wins, the write word is
+  lost and RW_COLLISION is logged.
+* Continuous illegal traffic can hold a backdoor access off without bound.
+
+Each counterexample is a testbench case: the collision, the longest legal
+backdoor wait, a backdoor held off by illegal writes, and a backdoor read
+beside a live read of another bank with error injection on.
+
 Budgets and status
 ------------------
 
