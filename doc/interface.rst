@@ -102,7 +102,7 @@ Top-level ports
      - out
      - 160
      - ``clk``
-     - read word; zero for a write's response
+     - read word; zero for a write's response and while ``bd_rsp_valid`` is low
    * - ``reg_clk``
      - in
      - 1
@@ -276,7 +276,9 @@ a slot:
 * A read that hits nothing returns the fill pattern (FILL_DATA, FILL_ECC in
   every beat). A write that hits nothing is dropped without a log entry.
 * A read of a closed bank returns the fill pattern and logs CLOSED_BANK. A
-  write to a closed bank is dropped and logs CLOSED_BANK.
+  write to a closed bank is dropped and logs CLOSED_BANK. Either also logs
+  tRCD when it comes within tRCD of the bank's last ACT, and starts the bank's
+  tRTP or tWR timer.
 * Every RD or WR that reaches a partition takes exactly one entry of its read
   FIFO or write queue, whatever rule it breaks, so launches and write words
   never slip against their commands. Neither can fill: the top drops reads
@@ -648,6 +650,8 @@ four credits per partition.
      - SRAM access at X + 2 at the earliest, ``bd_rsp_valid`` two edges after the access
    * - ``cfg_select``
      - ``cfg_rdata`` from X + 3; a write takes effect at X + 2
+   * - a command that fails a rule
+     - ``viol_valid`` at X + 3 when nothing is pending, further rules one a cycle after
 
 At the top, the word whose first phase is sampled at edge *e* reaches the
 partition port register at edge *e* + 4, and a backdoor request that transfers
