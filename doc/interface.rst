@@ -341,8 +341,12 @@ directly: no window, fill pattern or error injection applies.
 ``bd_req_ready`` is high at most every other cycle. The backdoor serves one
 bank group at a time: a request to another group waits at the top until every
 response of the current group has reached the top, and at most four requests
-are outstanding. ``bd_rsp_valid`` and ``bd_rsp_data`` hold while
-``bd_rsp_ready`` is low.
+are outstanding. A request counts as outstanding until the host has taken
+its response. ``bd_rsp_valid`` and ``bd_rsp_data`` hold, unchanged, while
+``bd_rsp_ready`` is low, and a response is shown once. So that it can, the
+output register's load select is the one input that is not registered first:
+``bd_rsp_ready`` passes one multiplexer level into the registers beside the
+pins.
 
 A backdoor access takes its bank's SRAM in a cycle in which that bank has no
 live read or write, so it never moves a live return. A bank counts as busy
