@@ -369,7 +369,7 @@ Register port
 
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable; the block raises ``reg_ack`` when the access is done,
-with ``reg_rdata`` valid while ``reg_ack`` is high. The host then drops
+with ``reg_rdata`` valid while ``reg_ack`` is high and zero while it is low. The host then drops
 ``reg_req`` and the block drops ``reg_ack``. A new request may start once
 ``reg_ack`` is low. Registers are read and written in the ``clk`` domain.
 

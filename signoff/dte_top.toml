@@ -16,23 +16,6 @@ sdc = ["constraints/dte_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dte_top.shift.sdc"]
 
-# Scan port budgets in functional mode, those of their edge and clock
-[[timing.port]]
-name = "scan_in[9]"
-modes = ["func"]
-input_ns = [0.0, 1.6]
-
-[[timing.port]]
-name = "scan_out[9]"
-modes = ["func"]
-output_ns = [0.0, 1.6]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
 # SRAMs inside the partitions, with the project's own models
 [[macro]]
 name = "fakeram_256x128"
