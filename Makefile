@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/dte_bank_group/flow.mk
 -include flow/dte_top/flow.mk
 include tools/equiv.mk
+include scripts/measure.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci designs synth-bg synth-top early-bg early-bg-placed early-top lock signoff-function \

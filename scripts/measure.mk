@@ -1,0 +1,123 @@
+# Own measurements of both levels
+
+include tools/measure_tools.mk
+
+BUILD ?= build
+THREADS ?= 4
+MEASURE_OUT := $(BUILD)/own_checks
+MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+# Inputs: the final netlists and parasitics of both levels
+# MEASURE_STAGE=3_place runs the netlist checks on the placed design, and
+# timing then runs as a trial without parasitics.
+MEASURE_STAGE ?= 6_final
+MEASURE_BG_NETLIST ?= $(BUILD)/dte_bank_group/$(MEASURE_STAGE).v
+MEASURE_TOP_NETLIST ?= $(BUILD)/dte_top/$(MEASURE_STAGE).v
+MEASURE_PARASITICS ?= $(if $(filter 6_final,$(MEASURE_STAGE)),extracted,none)
+MEASURE_BG_SPEF ?= $(BUILD)/dte_bank_group/6_final_CORNER.spef
+MEASURE_TOP_SPEF ?= $(BUILD)/dte_top/6_final_CORNER.spef
+
+# Parasitics file of each timing corner
+# The kit has one set of extraction rules, so the typical corner reads the
+# slow corner's copy.
+MEASURE_SPEF_NAMES ?= SS:slow FF:fast TT:slow
+MEASURE_SDC ?= constraints/dte_top.func.sdc
+MEASURE_SRAM_MODELS := sim/models/fakeram_256x128.v sim/models/fakeram7_256x32.v
+
+FLAT_CORNERS ?= SS FF
+INSERTION_CORNERS ?= SS FF TT
+
+.PHONY: measures scan-shift scan-shift-bg scan-shift-top xcheck xcheck-rtl xcheck-synth xcheck-final \
+        flat-timing clock-insertion slvt-share
+
+# Every check runs, and the target fails if any did
+MEASURES := scan-shift-bg scan-shift-top xcheck-rtl xcheck-synth xcheck-final flat-timing clock-insertion slvt-share
+
+measures:
+	@failed=""; \
+	for check in $(MEASURES); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "measures failed:$$failed"; exit 1; fi; \
+	echo "measures passed"
+
+# Scan shift through every chain, partition alone and then the top with it
+scan-shift: scan-shift-bg scan-shift-top
+
+scan-shift-bg:
+	@mkdir -p $(MEASURE_OUT)
+	python3 scripts/scan_shift/scan_shift.py --top dte_bank_group --netlist $(MEASURE_BG_NETLIST) \
+	  $(addprefix --model ,$(MEASURE_SRAM_MODELS)) --platform $(MEASURE_PLATFORM) --threads $(THREADS) \
+	  --out $(MEASURE_OUT)/scan_shift/dte_bank_group 2>&1 | tee $(MEASURE_OUT)/scan_shift_dte_bank_group.log
+	@grep -q '^SCAN SHIFT PASS$$' $(MEASURE_OUT)/scan_shift_dte_bank_group.log
+
+scan-shift-top:
+	@mkdir -p $(MEASURE_OUT)
+	python3 scripts/scan_shift/scan_shift.py --top dte_top --netlist $(MEASURE_TOP_NETLIST) \
+	  --netlist $(MEASURE_BG_NETLIST) $(addprefix --model ,$(MEASURE_SRAM_MODELS)) --platform $(MEASURE_PLATFORM) \
+	  --threads $(THREADS) --out $(MEASURE_OUT)/scan_shift/dte_top 2>&1 | tee $(MEASURE_OUT)/scan_shift_dte_top.log
+	@grep -q '^SCAN SHIFT PASS$$' $(MEASURE_OUT)/scan_shift_dte_top.log
+
+# Four-state reset check of the top: RTL, synthesized and final netlists
+XCHECK_CELL_MODELS = $(wildcard $(MEASURE_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) \
+  $(MEASURE_PLATFORM)/verilog/stdcell/empty.v
+
+xcheck: xcheck-rtl xcheck-synth
+
+xcheck-rtl:
+	@mkdir -p $(MEASURE_OUT)
+	python3 scripts/xcheck/xcheck.py --run "$(XCHECK_RUN)" --out $(MEASURE_OUT)/xcheck/rtl 2>&1 \
+	  | tee $(MEASURE_OUT)/xcheck_rtl.log
+	@grep -q '^XCHECK PASS$$' $(MEASURE_OUT)/xcheck_rtl.log
+
+xcheck-synth:
+	@mkdir -p $(MEASURE_OUT)
+	python3 scripts/xcheck/xcheck.py --run "$(XCHECK_NETLIST_RUN)" --netlist $(BUILD)/dte_top/synth.v \
+	  --netlist $(BUILD)/dte_bank_group/synth.v $(addprefix --cells ,$(XCHECK_CELL_MODELS)) \
+	  --out $(MEASURE_OUT)/xcheck/synth 2>&1 | tee $(MEASURE_OUT)/xcheck_synth.log
+	@grep -q '^XCHECK PASS$$' $(MEASURE_OUT)/xcheck_synth.log
+
+xcheck-final:
+	@mkdir -p $(MEASURE_OUT)
+	python3 scripts/xcheck/xcheck.py --run "$(XCHECK_NETLIST_RUN)" --netlist $(MEASURE_TOP_NETLIST) \
+	  --netlist $(MEASURE_BG_NETLIST) $(addprefix --cells ,$(XCHECK_CELL_MODELS)) \
+	  --out $(MEASURE_OUT)/xcheck/final 2>&1 | tee $(MEASURE_OUT)/xcheck_final.log
+	@grep -q '^XCHECK PASS$$' $(MEASURE_OUT)/xcheck_final.log
+
+# Flat timing and clock insertion, one session a corner
+MEASURE_STA = FLAT_PLATFORM=$(MEASURE_PLATFORM) FLAT_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+  FLAT_PARTITION_NETLIST=$(MEASURE_BG_NETLIST) FLAT_SDC=$(MEASURE_SDC) FLAT_PARASITICS=$(MEASURE_PARASITICS) \
+  sta -no_init -no_splash -threads $(THREADS) -exit
+
+flat-timing:
+	@mkdir -p $(MEASURE_OUT)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  log=$(MEASURE_OUT)/flat_timing_$$corner.log; \
+	  spef=$$(echo $(MEASURE_SPEF_NAMES) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+	  FLAT_CORNER=$$corner FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(MEASURE_TOP_SPEF)) \
+	    FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) \
+	    $(MEASURE_STA) scripts/flat_timing/flat_timing.tcl > $$log 2>&1; \
+	  grep -E '^(flat timing|FLAT)' $$log; \
+	  echo "paths across the boundary in $$log"; \
+	  grep -q '^FLAT TIMING PASS$$' $$log || status=1; \
+	done; \
+	exit $$status
+
+clock-insertion:
+	@mkdir -p $(MEASURE_OUT)
+	@status=0; \
+	for corner in $(INSERTION_CORNERS); do \
+	  log=$(MEASURE_OUT)/clock_insertion_$$corner.log; \
+	  spef=$$(echo $(MEASURE_SPEF_NAMES) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+	  FLAT_CORNER=$$corner FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(MEASURE_TOP_SPEF)) \
+	    FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) \
+	    $(MEASURE_STA) scripts/clock_insertion.tcl > $$log 2>&1; \
+	  grep -E '^(flat timing|clock insertion|CLOCK)' $$log; \
+	  grep -q '^CLOCK INSERTION PASS$$' $$log || status=1; \
+	done; \
+	exit $$status
+
+# SLVT share of each level and of the whole design
+slvt-share:
+	python3 scripts/slvt_share.py --partition $(MEASURE_BG_NETLIST) --top $(MEASURE_TOP_NETLIST)
