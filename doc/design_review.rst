@@ -6,10 +6,12 @@ alone, by reviewers who had no part in writing it. They worked concrete cases
 through it and recomputed its budgets, and reported only faults that they could
 show. Each row gives the failing case, its severity, the fix that this design
 carries and the test or run that covers it. Later reviews of changes to the
-architecture add rows below.
+architecture add rows below. Rows R2-1 to R2-4 come from a second review of
+the plan, which also worked cases by reading it; each case held for the plan
+and is fixed in this design.
 
-Testbench runs are named as in the testbench's run list (|workload|,
-|cl32_backdoor|, |resets|, |regport|, |dr_cases| and |hazards|).
+Testbench runs are named by their plusarg (``+test=NAME``). The window run
+also runs at depths 4, 8 and 16 by ``make bench-depth``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,7 @@ Testbench runs are named as in the testbench's run list (|workload|,
        2 nCK late and a legal ACT at exactly tRP is logged.
      - One command lane per phase (``cmd0_*``, ``cmd1_*``), chosen by the
        phase of the command's last CA cycle.
-     - |dr_cases|, a RD and a PRE ending in one DFI cycle at CL 32, then an
+     - |hazards|, a RD and a PRE ending in one DFI cycle at CL 32, then an
        ACT at exactly tRP
    * - DR-2
      - high
@@ -39,7 +41,7 @@ Testbench runs are named as in the testbench's run list (|workload|,
        DFI cycles misses one or flags the other.
      - Every timing counter, at the top and in the partition, counts nCK, two
        per DFI cycle.
-     - |dr_cases|, every checked parameter at exactly its limit and one nCK
+     - |timing|, every checked parameter at exactly its limit and one nCK
        under it, in both phases
    * - DR-3
      - high
@@ -49,8 +51,9 @@ Testbench runs are named as in the testbench's run list (|workload|,
      - Write data pairs with its WR by time, in the slot from the WR's nCK plus
        CWL plus PHY_WR_OFFSET. A slot without data is logged and its WR
        dropped (``wr_drop``). Data outside every slot is logged and discarded.
-     - |dr_cases|, a missing burst, a stray burst and a burst one nCK late,
-       each followed by legal writes that must land correctly
+     - |writes|, a missing burst, a stray burst and a burst one nCK late,
+       each followed by legal writes that must land correctly, in both
+       phases
    * - DR-4
      - high
      - A clock gate enabled by the write strobe alone passes no edge during
@@ -66,15 +69,15 @@ Testbench runs are named as in the testbench's run list (|workload|,
        accepts any depth from 4 to 16.
      - Each entry holds a first column, a length and a first slot, so every
        depth from 4 to 16 builds.
-     - elaboration and |hazards| at ``WINDOW_DEPTH`` 4, 16 and the chosen
-       depth, with overlapping and adjacent windows
+     - |windows| at ``WINDOW_DEPTH`` 4, 8, 16 and the chosen 9, with
+       overlapping and adjacent windows
    * - DR-6
      - medium
      - tCCD_L was checked at the top and in the partition. RDs to BG0 bank 0
        at nCK 0 and bank 1 at nCK 9 (tCCD_L is 11) made two log entries, so
        the 8-entry log overflowed after four such events.
      - tCCD_S, tCCD_L and tCCD_L_WR are checked at the top alone.
-     - |dr_cases|, one tCCD_L violation gives exactly one log entry
+     - |timing|, one tCCD_L violation gives exactly one log entry
    * - DR-7
      - high
      - A 156 x 124 um partition gives (7,022 + 3,000) / 19,344 = 51.8%, not
@@ -102,7 +105,7 @@ Testbench runs are named as in the testbench's run list (|workload|,
        to two cycles.
      - The write pipeline is 7 edges for both phases, and the same-word
        ordering rules of the interface specification follow from it.
-     - |hazards|, a backdoor access and a live write meeting on one SRAM word,
+     - |writes|, a backdoor access and a live write meeting on one SRAM word,
        in both phases, with the outcome that the interface specification
        states
    * - DR-10
@@ -112,7 +115,7 @@ Testbench runs are named as in the testbench's run list (|workload|,
        compare fails.
      - The project's own model of each macro overwrites on a write and gives X
        after a cycle without a read. Every simulation uses it.
-     - |hazards|, zeros written over ones, live and by the backdoor, and both
+     - |writes|, zeros written over ones, live and by the backdoor, and both
        read back
    * - DR-11
      - medium
@@ -122,7 +125,7 @@ Testbench runs are named as in the testbench's run list (|workload|,
        late.
      - Capture register at edge 10, then bank mux and error injection into the
        output register at edge 11, so launch to first beat stays 7 cycles.
-     - |cl32_backdoor|, every bank at exactly CL 32, and the placed read path
+     - |cl_backdoor|, every bank at exactly CL 32, and the placed read path
        reported at the slow corner
    * - DR-12
      - medium
@@ -131,7 +134,7 @@ Testbench runs are named as in the testbench's run list (|workload|,
        stage picks up the window's error pattern.
      - A second 4:1 mux from the capture registers to the backdoor response
        register, with no error injection.
-     - |cl32_backdoor|, every bank at CL 32 under full backdoor load, with the
+     - |cl_backdoor|, every bank at CL 32 under full backdoor load, with the
        backdoor data checked and error injection active on the windows being
        unloaded
    * - DR-13
@@ -143,9 +146,51 @@ Testbench runs are named as in the testbench's run list (|workload|,
      - the project's insertion script on flat timing, in all eight
        placements, at every corner
 
+   * - R2-1
+     - high
+     - A DDR5 RD carries C3 and C2, which choose the burst's first word. With
+       C3:C2 = 10 a device returns beats 8 to 15, then 0 to 7. A partition that
+       receives only C[10:4] always returns the words in stored order, at
+       exactly CL, and the controller gets wrong data.
+     - The command lanes carry C[10:2]. A read's transfer word *k* is SRAM
+       word *k* XOR C[3:2]; a write keeps transfer order, and the injection
+       beat mask counts beats in transfer order.
+     - |cases|, every value of C[3:2]
+   * - R2-2
+     - high
+     - At CL 50, a RD of closed bank 0 and a RD of open bank 1 in one bank
+       group. If the partition refuses the first, its read FIFO holds one
+       read for two launches, and bank 1's data returns in bank 0's slot.
+     - Every RD or WR that reaches a partition takes exactly one queue entry.
+       A closed bank reads as a window miss: fill data and CLOSED_BANK, and
+       write data is discarded.
+     - |cases|, CL 50 reads and writes of a closed bank beside an open one
+   * - R2-3
+     - medium
+     - Write data enabled one nCK late covers phases 1 to 8 of a slot of 0 to
+       7. If only complete words are sent, the write queue waits for a
+       fourth word and every later write in that bank group lands one word
+       off.
+     - Every executed WR gets exactly four word events, ``wr_valid`` or
+       ``wr_drop``, one per word of its slot. An incomplete word is dropped,
+       and the slot is logged once as WR_DATA_MISSING.
+     - |writes|, a burst one nCK late followed by legal writes
+   * - R2-4
+     - medium
+     - A PREab at nCK 40 breaks tRAS on two banks of one partition in one
+       cycle, but the partition's port carries one violation a cycle, so the
+       second is neither logged nor counted.
+     - A pending bit per bank and rule in each partition, reported one a
+       cycle, lowest bank then lowest class. A rule that fails again while
+       pending is reported as LOST and counted as overflow.
+     - |cases|, PREab breaking tRAS on two banks, an ACT breaking tRP and
+       tRC, and rules on both lanes in one cycle
+
 .. |workload| replace:: ``test=workload``
-.. |cl32_backdoor| replace:: ``test=cl32_backdoor``
+.. |cl_backdoor| replace:: ``test=cl_backdoor``
 .. |resets| replace:: ``test=resets``
-.. |regport| replace:: ``test=regport``
-.. |dr_cases| replace:: ``test=dr_cases``
+.. |timing| replace:: ``test=timing``
+.. |writes| replace:: ``test=writes``
+.. |windows| replace:: ``test=windows``
 .. |hazards| replace:: ``test=hazards``
+.. |cases| replace:: ``test=cases``
