@@ -656,11 +656,11 @@ bank, and with it most of the partition's logic. Each entry holds 97 bits
 16-bit beat mask), so one step of depth adds about 390 flip-flops and their
 compare logic to a partition. Throughput does not depend on the depth.
 
-The plan starts at 8, and any depth from 4 to 16 builds. After the first
-synthesis at 8, the partition is synthesized at a second depth, and the depth
-whose cell count comes nearest 20,000 per partition is chosen and confirmed by
-a third synthesis. The chosen depth, the counts and the runs that gave them are
-recorded in ``runs/``.
+The plan started at 8, and any depth from 4 to 16 builds. The partition was
+synthesized at depths 8, 9 and 10 (18,674, 19,782 and 20,354 cells, run
+depth-8 to depth-10 in ``runs/``), and 9 comes nearest the 20,000 cells per
+partition, so ``WINDOW_DEPTH`` is 9. Entries 9 to 15 of each bank read zero
+and ignore writes.
 
 Protocol models
 ---------------
