@@ -29,19 +29,6 @@ set dbu [$block getDbUnitsPerMicron]
 set areas [area_by_kind $tap_master]
 set cell_area [dict get $areas cells]
 set macro_area [dict get $areas macros]
-set macro_width 0.0
-set macro_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set macro_width [expr {$macro_width + double([[$inst getMaster] getWidth]) / $dbu}]
-    incr macro_count
-  }
-}
-
-# Size the core from the area and the macro row
-# Each pin channel keeps rows of channel_row_width inside its halos, because
-# tapcell drops shorter row pieces. Two spare sites absorb the rounding of the
-# halos to the site grid.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -50,12 +37,32 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+set macro_sites 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_sites [expr {int(ceil(double([[$inst getMaster] getWidth]) / [$site getWidth]))}]
+  }
+}
+
+# Size the core from the area and the macro row
+# The core is solved for the die aspect, margins included. Each pin channel
+# keeps at least channel_row_width of rows inside its halos, plus two sites
+# for the rounding of the halos to the site grid.
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 lassign $macro_row_halo halo_x halo_y
-set channel_width [expr {(ceil(($channel_row_width + 2 * $halo_x) / $site_width) + 2) * $site_width}]
-set row_width [expr {$macro_width + $bank_count * $channel_width + $macro_count * $site_width}]
-set core_width [expr {max(sqrt($core_area * $target_aspect), $row_width)}]
+set channel_sites [expr {int(ceil(($channel_row_width + 2 * $halo_x) / $site_width)) + 2}]
+set row_width [expr {($macro_sites + $bank_count * $channel_sites) * $site_width + ($bank_count - 1) * $macro_gap}]
+set margin_term [expr {2 * $core_margin * ($target_aspect - 1)}]
+set core_height [expr {(sqrt($margin_term ** 2 + 4 * $target_aspect * $core_area) - $margin_term) / (2 * $target_aspect)}]
+set core_width [expr {max($core_area / $core_height, $row_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# Widen the channels to fill the core, so that the SRAM row ends flush with
+# both core edges, where a narrow strip of rows would get no taps.
+set core_sites [expr {int(round($core_width / $site_width))}]
+set gap_sites [expr {int(ceil($macro_gap / $site_width))}]
+set channel_sites [expr {($core_sites - $macro_sites - ($bank_count - 1) * $gap_sites) / $bank_count}]
+set channel_width [expr {$channel_sites * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -101,8 +108,10 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
 # Place the SRAMs upright along the far edge
 # An SRAM in R0 has its pins on the left edge, so the one left of each channel
 # is mirrored (MY). Even banks put the ECC SRAM on the left and odd banks the
-# data SRAM, so that neighbouring banks stand back to back. Bottoms snap to a
-# grid common to rows and M4 tracks to keep the pins on tracks.
+# data SRAM, so that neighbouring banks stand back to back. These stand
+# macro_gap apart, because abutted SRAMs break metal spacing at their edge
+# obstructions. Bottoms snap to a grid common to rows and M4 tracks to keep
+# the pins on tracks.
 set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
 set snap [$site getHeight]
 while {$snap % $m4_pitch} {
@@ -113,6 +122,7 @@ set core_left [expr {round($core_margin * $dbu)}]
 set site_step [$site getWidth]
 set x $core_left
 set channel [expr {round($channel_width * $dbu)}]
+set gap [expr {$gap_sites * $site_step}]
 set macro_report {}
 for {set bank 0} {$bank < $bank_count} {incr bank} {
   if {$bank % 2 == 0} {
@@ -139,6 +149,8 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
     set x [expr {$core_left + (($x - $core_left + $site_step - 1) / $site_step) * $site_step}]
     if {$orient eq "MY"} {
       set x [expr {$x + $channel}]
+    } elseif {$bank < $bank_count - 1} {
+      set x [expr {$x + $gap}]
     }
   }
   set channel_box($bank) [list $channel_left $channel_bottom $channel_right $core_top]

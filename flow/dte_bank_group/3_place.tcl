@@ -27,6 +27,34 @@ foreach {flop scan_flop} $scan_flop_map {
 }
 set chain_lengths [stitch_scan_chains $scan_masters $scan_chain_count scan_in scan_out $scan_band_height]
 
+# Buffer the inputs that meet logic rather than a register
+# Each such port gets a buffer of its own, so that the top sees one pin load
+# and the partition's own fanout is repaired behind it. The buffers are kept
+# from later repair, which otherwise removes some of them again.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL" ||
+      [$bterm getName] in {clk scan_en test_mode}} {
+    continue
+  }
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set meets_logic 1
+    }
+  }
+  if {$meets_logic} {
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $port_buffer_master -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name ${name}_port -net_name ${name}_port]
+    set_dont_touch $buffer
+    lappend port_buffers [$bterm getName]
+  }
+}
+puts "Port buffers: [llength $port_buffers] inputs ([join $port_buffers {, }])"
+
 # Place again for timing from the stitched netlist
 global_placement -timing_driven -incremental -density $placement_density -random_seed $placement_seed
 
@@ -35,6 +63,9 @@ global_placement -timing_driven -incremental -density $placement_density -random
 # this mode and would otherwise keep all its loads.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Repair setup with ideal clocks
+repair_timing -setup -setup_margin $setup_margin
 
 # Legalize
 detailed_placement
@@ -52,7 +83,6 @@ report_design_area > $reports/3_place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 
 # Count the loads left on the scan_en port, and the clock gates
-set block [ord::get_db_block]
 set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 set clock_gates 0
 foreach inst [$block getInsts] {

@@ -35,14 +35,19 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # Floorplan
 set target_utilization 0.54
-set target_aspect 1.25
+# The die is kept just above the lowest aspect allowed, the narrowest outline
+# at this utilization, so that four partitions across leave the top's aspect
+# clear of its upper limit. The SRAM row and its channels then fill the width.
+set target_aspect 1.22
 set aspect_range {1.2 1.6}
 set core_margin 2.16
 set bank_count 4
-set channel_row_width 14.0
+# Least row width inside a channel's halos, and the shortest row piece kept
+set channel_row_width 11.2
 set channel_mouth 6.0
 set bank_logic_pattern {g_bank\[([0-9]+)\]\.u_bank\.}
 set macro_row_halo {0.54 2.16}
+set macro_gap 0.216
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -63,9 +68,6 @@ set rail_width 0.018
 set strap_m5 {0.12 5.4 0.3}
 set strap_m6 {0.288 5.4 0.513}
 
-# Routing
-set signal_layers M2-M6
-
 # Scan
 set scan_chain_count 4
 set scan_flop_map {
@@ -82,6 +84,35 @@ set scan_flop_map {
 set scan_band_height 5.4
 
 # Placement
+set port_buffer_master BUFx4_ASAP7_75t_R
 set placement_density 0.62
 set placement_seed 1
 set setup_goal_ps -45
+
+# Clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_wire_layer M5
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_feed_latency 100
+set clock_max_skew 30
+set clock_cluster_size 16
+set insertion_budget 230
+
+# Timing repair, in ps
+set timing_corners {SS FF}
+set setup_margin 10
+set hold_margin 20
+set hold_buffer_percent 40
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M2-M6
+set routing_adjustment 0.05
+set route_setup_floor -20
+
+# Fill
+set fill_cells {}
+foreach {flavor vt} $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
