@@ -128,11 +128,13 @@ signoff-function: signoff-function-bg signoff-function-top
 
 FUNCTION_CHECKS ?= lock,design,bench
 
+SIGNOFF_JOBS ?= 4
+
 signoff-function-bg: designs
-	signoff run signoff/dte_bank_group.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_dte_bank_group
+	signoff run signoff/dte_bank_group.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_dte_bank_group
 
 signoff-function-top: designs
-	signoff run signoff/dte_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function_dte_top
+	signoff run signoff/dte_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_dte_top
 
 # Checks of every landing: the sources, both levels' constraints, the
 # partition through placement with its equivalence, and the floorplan targets

@@ -7,35 +7,70 @@ passed=0
 failed=0
 failures=""
 mkdir -p build/ci
+checks="${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
 
-# Run one step, log it, and count it
-step() {
-    local name=$1
-    shift
+# Report a finished step from its log and exit status
+report() {
+    local name=$1 status=$2 seconds=$3
     local log=build/ci/$name.log
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" > "$log" 2>&1; then
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "   PASS $name ($((SECONDS - start)) s)"
+        echo "   PASS $name (${seconds} s)"
     else
         failed=$((failed + 1))
         failures="$failures $name"
-        echo "   FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        echo "   FAIL $name (${seconds} s), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/   | /'
     fi
     grep -h "^SIGNOFF " "$log" | tail -n 1 | sed 's/^/   /' || true
 }
 
+# Run one step in the foreground
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name: $*"
+    "$@" > "build/ci/$name.log" 2>&1
+    report "$name" $? $((SECONDS - start))
+}
+
+# Start one step in the background; collect it with finish
+declare -A started
+begin() {
+    local name=$1
+    shift
+    echo "== $name (in the background): $*"
+    started[$name]=$SECONDS
+    ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+}
+
+finish() {
+    local name=$1
+    while [ ! -f "build/ci/$name.status" ]; do
+        sleep 5
+    done
+    report "$name" "$(cat "build/ci/$name.status")" $((SECONDS - ${started[$name]}))
+}
+
+# Check that the committed design descriptions are current
+step designs bash -c 'make designs && git diff --exit-code -- designs'
 step lock signoff lock
-step function-bg make signoff-function-bg FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
-step function-top make signoff-function-top FUNCTION_CHECKS="${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+
+# Function checks of both levels run beside the flow
+rm -f build/ci/*.status
+begin function-top make signoff-function-top FUNCTION_CHECKS="$checks"
+begin function-bg make signoff-function-bg FUNCTION_CHECKS="$checks"
+
 step place-bg make place-bg
 step equiv-bg make equiv-bg
 step early-bg make early-bg-placed
 step early-top make early-top
 step place-top make place-top
 step check-floorplan make check-floorplan
+
+finish function-bg
+finish function-top
 
 echo
 if [ "$failed" -ne 0 ]; then
