@@ -76,10 +76,18 @@ check_constrained $reports/3_place_unconstrained.rpt
 # Place again, timing driven, with the chains in
 global_placement -density $place_density -timing_driven -incremental
 
-# Repair slew, capacitance and fanout, then setup, and legalize
+# Buffer every port, and repair slew, capacitance and fanout
+# The scan and test enables are freed from case analysis here, since repair
+# leaves a constant net alone, yet both switch in shift mode.
+set test_enables [get_ports {scan_en test_mode}]
+unset_case_analysis $test_enables
+buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_enables
 detailed_placement
+
+# Repair setup and legalize
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -1,4 +1,4 @@
-# Top flow through placement
+# Top flow
 
 ifndef PNR_RUN
 include tools/tools.mk
@@ -10,18 +10,27 @@ TOP_FLOW := flow/dte_top
 TOP_OUT := $(BUILD)/dte_top
 TOP_NETLIST ?= $(TOP_OUT)/synth.v
 TOP_SDC ?= constraints/dte_top.func.sdc
-PARTITION_ABSTRACT ?= $(BUILD)/dte_bank_group/abstract
+PARTITION_ABSTRACT ?= $(BUILD)/dte_bank_group/views
 PARTITION_LEF ?= $(PARTITION_ABSTRACT)/dte_bank_group.lef
 PARTITION_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ss.lib
+PARTITION_FAST_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ff.lib
+PARTITION_GDS ?= $(BUILD)/dte_bank_group/6_final.gds
 TOP_COMMON := $(TOP_FLOW)/settings.tcl flow/common/checks.tcl flow/common/scan.tcl tools/tools.mk
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) \
-	TOP_SDC=$(TOP_SDC) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB)
+	TOP_SDC=$(TOP_SDC) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) \
+	PARTITION_FAST_LIB=$(PARTITION_FAST_LIB)
+TOP_BACKEND := $(TOP_COMMON) $(TOP_FLOW)/timing.tcl
 
-.PHONY: floorplan-top place-top check-floorplan top-stamp-always
+.PHONY: floorplan-top place-top cts-top route-top finish-top gds-top ir-top check-floorplan top-stamp-always
 
 floorplan-top: $(TOP_OUT)/1_floorplan.odb
 place-top: $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.png
+cts-top: $(TOP_OUT)/4_cts.odb
+route-top: $(TOP_OUT)/5_route.odb
+finish-top: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
+gds-top: $(TOP_OUT)/6_final.gds
+ir-top: $(TOP_OUT)/reports/6_final_ir.rpt
 
 # Stamp each stage with a hash of its inputs, so that a stage is redone when
 # their content changes and never for their dates alone
@@ -37,10 +46,27 @@ $(TOP_OUT)/stamps/3_place.inputs: $(TOP_OUT)/1_floorplan.odb $(TOP_SDC) $(PARTIT
 		--set "sdc=$(TOP_SDC)" --set "partition=$(PARTITION_LEF) $(PARTITION_LIB)" \
 		$(filter-out top-stamp-always,$^) /opt/signoff/sdc.tcl
 
+# Stamp each stage after placement with the partition's slow and fast views
+TOP_STAMP_BACKEND = --set "router=$$($(PNR) -version 2>/dev/null)" --set "threads=4" --set "sdc=$(TOP_SDC)" \
+	--set "partition=$(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)"
+
+$(TOP_OUT)/stamps/4_cts.inputs: $(TOP_OUT)/3_place.odb $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB) \
+		$(TOP_FLOW)/4_cts.tcl $(TOP_BACKEND) top-stamp-always
+	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^) /opt/signoff/sdc.tcl
+
+$(TOP_OUT)/stamps/5_route.inputs: $(TOP_OUT)/4_cts.odb $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB) \
+		$(TOP_FLOW)/5_route.tcl $(TOP_BACKEND) top-stamp-always
+	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^) /opt/signoff/sdc.tcl
+
+$(TOP_OUT)/stamps/6_final.inputs: $(TOP_OUT)/5_route.odb $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB) \
+		$(TOP_FLOW)/6_finish.tcl $(TOP_BACKEND) top-stamp-always
+	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^) /opt/signoff/sdc.tcl
+
 top-stamp-always:
 
 # Threads are pinned so that runs repeat exactly
-$(TOP_OUT)/1_floorplan.odb $(TOP_OUT)/3_place.odb: THREADS = 4
+$(TOP_OUT)/1_floorplan.odb $(TOP_OUT)/3_place.odb $(TOP_OUT)/4_cts.odb $(TOP_OUT)/5_route.odb \
+	$(TOP_OUT)/6_final.odb $(TOP_OUT)/reports/6_final_ir.rpt: THREADS = 4
 
 # Floorplan with partitions, pins, scan flops, taps and grid
 $(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/stamps/1_floorplan.inputs
@@ -54,6 +80,48 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/stamps/3_place.inputs
 	@echo "Placement of dte_top"
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_OUT)/logs/3_place.log $(TOP_FLOW)/3_place.tcl
 	@cat $(TOP_OUT)/reports/3_place_summary.txt
+
+# Clock tree: trunk, trees of both clocks, and repair at both corners
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/stamps/4_cts.inputs
+	@mkdir -p $(TOP_OUT)/logs
+	@echo "Clock tree of dte_top"
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_OUT)/logs/4_cts.log $(TOP_FLOW)/4_cts.tcl
+	@cat $(TOP_OUT)/reports/4_cts_summary.txt $(TOP_OUT)/reports/4_cts_insertion.rpt
+
+# Global and detailed routing
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/stamps/5_route.inputs
+	@mkdir -p $(TOP_OUT)/logs
+	@echo "Routing of dte_top"
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_OUT)/logs/5_route.log $(TOP_FLOW)/5_route.tcl
+	@grep -h "GRT-9010\|GRT-0018\|Total   " $(TOP_OUT)/logs/5_route.log | tail -n 4
+	@cat $(TOP_OUT)/reports/5_route_summary.txt
+
+# Fill, final views, parasitics and timing on them
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/stamps/6_final.inputs
+	@mkdir -p $(TOP_OUT)/logs
+	@echo "Finish of dte_top"
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_OUT)/logs/6_finish.log $(TOP_FLOW)/6_finish.tcl
+	@cat $(TOP_OUT)/reports/6_final_summary.txt $(TOP_OUT)/reports/6_final_insertion.rpt
+
+# Merge the top's own layout with the kit's cells and the partition
+TOP_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PARTITION_LEF)
+TOP_GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(PARTITION_GDS) $(TOP_FLOW)/stream.py
+	@echo "GDS of dte_top"
+	klayout -zz -r $(TOP_FLOW)/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
+		-rd design=$(TOP_OUT)/6_final.def -rd gds="$(TOP_GDS_CELLS) $(PARTITION_GDS)" -rd top=dte_top \
+		-rd out=$@.part > $(TOP_OUT)/logs/6_final_gds.log 2>&1 || { tail -n 5 $(TOP_OUT)/logs/6_final_gds.log; exit 1; }
+	@mv $@.part $@
+	@tail -n 1 $(TOP_OUT)/logs/6_final_gds.log
+
+# Static IR drop with the bumps as sources, which also go to sign-off
+$(TOP_OUT)/reports/6_final_ir.rpt: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/ir.tcl $(TOP_FLOW)/power_sources.toml $(TOP_BACKEND)
+	@echo "IR drop of dte_top"
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_OUT)/logs/6_final_ir.log $(TOP_FLOW)/ir.tcl || { cat $@; mv $@ $(TOP_OUT)/reports/6_final_ir_failed.rpt; exit 1; }
+	@cat $@
 
 # Draw the placed layout with OpenROAD, which reads the DEF but not the database
 $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb $(TOP_FLOW)/picture.tcl

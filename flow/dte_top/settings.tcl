@@ -14,6 +14,13 @@ foreach vt {RVT LVT SLVT} {
         lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
 }
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
+                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
+        lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 
@@ -53,8 +60,12 @@ set max_routing_layer M7
 set rail_layers {M1 M2}
 set rail_width 0.018
 set spine_strap_layer M5
-set spine_strap_width 0.12
-set spine_strap_pitch 10.8
+
+# Give the spine wide straps at half the usual pitch, because its logic
+# draws most of its current near the die centre, where straps of 0.12 um
+# every 10.8 um dropped over 6% in the static IR estimate
+set spine_strap_width 0.312
+set spine_strap_pitch 5.4
 set power_layers {M8 M9}
 set power_strap_width 1.6
 set power_strap_pitch 21.6
@@ -74,3 +85,54 @@ set scan_band_height 5.4
 # Placement
 set place_density 0.60
 set setup_goal_ps -45
+
+# Clock tree
+# The trunk runs from the clk pin along the spine's centre line to the die
+# centre, its buffers at most trunk_step microns apart, and the tree starts
+# there.
+set clock_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set trunk_cell BUFx24_ASAP7_75t_L
+set trunk_step 175.0
+set trunk_widths {M5 0.12 M6 0.16 M7 0.16}
+set clock_layers M5-M7
+set clock_estimate_layers {M6 M5}
+set clock_max_skew 30
+
+# Report insertion to the partition clock pins against the top's budget, and
+# stop the flow when a flop of the top passes the specification's cap. Both
+# are read at the slow corner with the derates.
+set partition_pin_budget 300
+set insertion_cap 590
+
+# Aim at 50 ps of clock slew at the slow corner, so that the typical corner
+# stays well under its 60 ps limit
+set clock_max_slew 50
+
+# Keep 20 ps of hold in hand on estimated wires, since extraction took up to
+# 11 ps of a 10 ps margin at the fast corner
+set hold_margin 20
+set setup_margin 0
+
+# Global routing
+set route_adjustment 0.25
+set route_congestion_iterations 100
+
+# IR drop
+# Bumps of each rail stand 50 um apart, each with a 16 um pad over the M9
+# straps. M8 and M9 take the extraction rules' resistance, since the
+# platform gives them none.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_feed_step 2.0
+set ir_supply 0.70
+set ir_limit_pct 2.5
+set ir_m8_resistance 8.4e-3
+set ir_m9_resistance 8.9e-3
+set sram_128_power 0.005
+set sram_32_power 0.002
+
+# Finish
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
