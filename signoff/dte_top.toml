@@ -1,5 +1,5 @@
 # Top-level sign-off
-include = "signoff/dte_top.limits.toml"
+include = ["signoff/dte_top.limits.toml", "flow/dte_top/power_sources.toml"]
 design = "designs/dte_top.json"
 
 [files]
