@@ -1,6 +1,11 @@
 # Sweetgrass-DTE build
 
 BUILD := build
+
+# Kit and flow locations of this machine, unless the environment gives them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 

@@ -55,14 +55,18 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # Scan ports
 # They carry no data in this mode, where the tester holds scan_in and ignores
-# scan_out, so they take no outside delay and only their paths on the die are
-# timed. The shift mode gives them their 2.5 ns budget.
+# scan_out. They take 100 ps outside, the tester's register beside the pins,
+# and the shift mode gives them their 2.5 ns budget.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_input_delay {*}$core_outside 0 $core_scan_inputs
-set_output_delay {*}$core_outside 0 $core_scan_outputs
-set_input_delay {*}$register_outside 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$register_outside 0 [get_ports {scan_out[9]}]
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$register_outside -max 100 [get_ports {scan_in[9]}]
+set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$register_outside -max 100 [get_ports {scan_out[9]}]
+set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[9]}]
 
 # Resets
 # Both resets are asserted asynchronously and reach only the asynchronous

@@ -16,6 +16,13 @@ sdc = ["constraints/dte_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dte_top.shift.sdc"]
 
+# Scan ports in the functional mode carry no data and take 100 ps outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # SRAMs inside the partitions, with the project's own models
 [[macro]]
 name = "fakeram_256x128"
