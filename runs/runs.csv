@@ -4,3 +4,7 @@ synth-1,2026-12-20,942800f,dte_top,synthesis,4,0,,,,21292,3309.6,first synthesis
 depth-8,2026-12-20,d4a03a6,dte_bank_group,synthesis,,,,,,18674,3458.5,window depth trial at 8 (8 SRAMs add 6879.7 um2)
 depth-9,2026-12-20,d4a03a6,dte_bank_group,synthesis,,,,,,19782,3657.3,window depth trial at 9; nearest 20000; chosen
 depth-10,2026-12-20,d4a03a6,dte_bank_group,synthesis,,,,,,20354,3814.5,window depth trial at 10
+place-bg-1,2026-12-20,7af987d,dte_bank_group,placement,9.3,0,,,,21525,3939,depth 8; die 166.0 x 129.9 um; aspect 1.278
+place-bg-2,2026-12-20,abbcb87,dte_bank_group,placement,72.6,0,,,,21316,4231,depth 8; die 162.6 x 133.1 um; aspect 1.222
+route-bg-1,2026-12-20,abbcb87,dte_bank_group,detailed route,50.5,0,15.1,0,0,29970,5064,depth 8; SS setup; FF hold; signoff slack +55.2 ps
+route-top-1,2026-12-20,55337c0,dte_top,detailed route,17.1,0,7.6,0,0,35578,,die 692.2 x 327.8 um; aspect 2.11; IR estimate VDD 4.99%
