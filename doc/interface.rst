@@ -500,9 +500,10 @@ Violation log
 
 The log holds 8 entries, oldest first. Each source (the top's checker, write
 path and scheduler, and each partition) holds one pending violation; the log
-takes one a cycle, the top's sources first, then bank groups 0 to 7. A
-violation that finds its source's holding register full, or the log full, is
-not logged and adds one to the overflow count. Inside a partition, each
+takes one a cycle, the top's sources first, then bank groups 0 to 7. While
+the log is full, held violations wait for room. A violation that finds its
+source's holding register full is not logged and adds one to the overflow
+count. Inside a partition, each
 (bank, class) pair has one pending bit. A failed rule sets its bit; the
 partition reports one pending violation a cycle, lowest bank first and then
 lowest class code, and clears that bit. A rule that fails while its bit is
