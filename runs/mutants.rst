@@ -28,11 +28,11 @@ partition under test at ``dut.u_bg0``.
      - 10 runs with the sweeps
      - 26
      - 19
-     -
+     - about 1,500 s
    * - ``dte_bank_group``
      - 10 runs with the sweeps
-     - 26 or more
-     - 14 or more
+     - 26
+     - 19
      - 815 s
 
 The first trials left survivors in single instances (one window entry of one
