@@ -143,7 +143,7 @@ signoff-function-top: designs
 
 # Checks of every landing: the sources, both levels' constraints, the
 # partition through placement with its equivalence, and the floorplan targets
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
