@@ -66,8 +66,11 @@ step place-bg make place-bg
 step equiv-bg make equiv-bg
 step early-bg make early-bg-placed
 step early-top make early-top
-step place-top make place-top
-step check-floorplan make check-floorplan
+# Place the top against the partition's placed views, since CI routes nothing
+placed_views=build/dte_bank_group/abstract
+step abstract-bg make abstract-bg
+step place-top make place-top PARTITION_ABSTRACT=$placed_views
+step check-floorplan make check-floorplan PARTITION_ABSTRACT=$placed_views
 
 finish function-bg
 finish function-top
