@@ -151,8 +151,11 @@ def read_def(path):
             match = re.search(r"-\s+(\S+)", entry)
             if not match:
                 continue
+            # Read the connections alone, because the points of a routed
+            # net's wires have the same form.
+            connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
             terms = [(inst.replace("\\", ""), term.replace("\\", ""))
-                     for inst, term in re.findall(r"\( (\S+) (\S+) \)", entry)]
+                     for inst, term in re.findall(r"\( (\S+) (\S+) \)", connections)]
             design["nets"][match.group(1).replace("\\", "")] = terms
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)

@@ -179,6 +179,16 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
   puts "Bank $bank channel holds $members cells"
 }
 
+# Keep logic out of the channel mouths
+# Every wire of a channel leaves through its mouth, and logic placed there
+# overflowed global routing at the SRAM corners. The blockages are soft, so
+# taps and the buffers of later repair may still stand in them.
+for {set bank 0} {$bank < $bank_count} {incr bank} {
+  lassign $channel_box($bank) left bottom right top
+  create_blockage -soft -region [list [expr {double($left) / $dbu}] [expr {double($bottom - $mouth) / $dbu}] \
+    [expr {double($right) / $dbu}] [expr {double($bottom) / $dbu}]]
+}
+
 # Cut rows around the SRAMs and place taps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $channel_row_width
@@ -237,9 +247,13 @@ add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# The SRAM grid has no halo, so that the core straps still reach the rails
+# beside each SRAM.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $data_master $ecc_master] \
-  -halo [list $halo_x $halo_y $halo_x $halo_y]
+  -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # Report the outline and the room left for hold buffers

@@ -40,6 +40,9 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins taken off $clock_net"
 
 # Build the tree from the clk pin
+# The tree's buffers are SLVT, which repair may not use, so they are freed
+# for this step and barred again once the tree is legal.
+unset_dont_use [lsort -unique [concat $clock_root_buffer $clock_buffers $sram_clock_buffer]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size
 
@@ -111,9 +114,10 @@ foreach pin $sram_clock_pins {
     [expr {double($best_distance) / $dbu}]]
 }
 
-# Legalize the tree buffers
+# Legalize the tree buffers and bar them from repair again
 estimate_parasitics -placement
 detailed_placement
+set_dont_use $dont_use_cells
 
 # Time with the built tree
 # The port delays count from the mean clock arrival at the registers, which

@@ -67,6 +67,9 @@ set supply_nets {VDD power ^VDD$ VSS ground ^VSS$}
 set rail_width 0.018
 set strap_m5 {0.12 5.4 0.3}
 set strap_m6 {0.288 5.4 0.513}
+# The SRAMs get M5 straps of their own at a third of the core pitch, because
+# their thin M4 supply pins dropped over 0.5% between core straps.
+lassign {0.12 1.8 0.9} sram_strap_width sram_strap_pitch sram_strap_offset
 
 # Scan
 set scan_chain_count 4
@@ -85,15 +88,21 @@ set scan_band_height 5.4
 
 # Placement
 set port_buffer_master BUFx4_ASAP7_75t_R
-set placement_density 0.62
+# The density is held well under the band's fill, so that the clock tree and
+# the hold buffers of the scan shift paths (about one for every second flop)
+# find room beside their loads. At 0.62 they packed the band under the SRAMs
+# to over 90% near the clock pin, and global routing overflowed there.
+set placement_density 0.50
 set placement_seed 1
 set setup_goal_ps -45
 
 # Clock tree
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree is built of SLVT buffers to keep insertion within its budget, which
+# an LVT tree missed by about 15 ps. They are under 3% of the cells.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_wire_layer M5
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_feed_latency 100
 set clock_max_skew 30
 set clock_cluster_size 16
@@ -108,7 +117,7 @@ set hold_buffer_percent 40
 # Routing
 set signal_layers M2-M6
 set clock_layers M2-M6
-set routing_adjustment 0.05
+set routing_adjustment 0.10
 set route_setup_floor -20
 
 # Fill
