@@ -219,10 +219,15 @@ foreach layer_name $rail_layers {
 }
 add_pdn_stripe -grid top -layer $spine_strap_layer -width $spine_strap_width \
     -pitch $spine_strap_pitch -offset [expr {$spine_strap_pitch / 4}]
-foreach layer_name $power_layers {
-    add_pdn_stripe -grid top -layer $layer_name -width $power_strap_width \
-        -pitch $power_strap_pitch -offset [expr {$power_strap_pitch / 4}] -extend_to_boundary
-}
+
+# Centre the spine between two M8 straps, so that the clock trunk runs on M6
+# clear of the strap vias. With a strap on its line the trunk dropped to M4
+# for part of its length and reached the partitions 30 ps later.
+set m8_pitch [dict get $power_strap_pitches M8]
+set m9_pitch [dict get $power_strap_pitches M9]
+set m8_offset [expr {fmod($spine_centre + $m8_pitch / 4 - $core_margin, $m8_pitch / 2)}]
+add_pdn_stripe -grid top -layer M8 -width $power_strap_width -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $power_strap_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid top -layers [lrange $rail_layers 0 1]
 add_pdn_connect -grid top -layers [list [lindex $rail_layers end] $spine_strap_layer]
 
@@ -231,11 +236,87 @@ add_pdn_connect -grid top -layers [list [lindex $rail_layers end] $spine_strap_l
 add_pdn_connect -grid top -layers [list $spine_strap_layer [lindex $power_layers 0]] -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid top -layers $power_layers -cut_pitch $upper_cut_pitch
 
-# Join the partitions' M5 and M6 block pins to M8 and M9
+# Join the partitions' M6 pins to M9
 define_pdn_grid -name partitions -macro -cells $partition_master -halo $partition_halo -voltage_domains CORE
-add_pdn_connect -grid partitions -layers [list M5 [lindex $power_layers 0]] -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid partitions -layers [list M6 [lindex $power_layers 1]] -cut_pitch $upper_cut_pitch
 pdngen
+
+# Find the M8 to M9 via of two full-width straps, which pdngen has made
+set strap_dbu [expr {round($power_strap_width * $dbu)}]
+set strap_via {}
+foreach via [$block getVias] {
+    set box [$via getBBox]
+    if {[[$via getBottomLayer] getName] eq "M8" && [[$via getTopLayer] getName] eq "M9"
+            && [$box getDX] == $strap_dbu && [$box getDY] == $strap_dbu} {
+        set strap_via $via
+        break
+    }
+}
+if {$strap_via eq {}} {
+    error "no M8 to M9 via of $power_strap_width um straps in the grid"
+}
+
+# Lay M8 straps over each partition, midway between its M6 pins
+# pdngen leaves M8 out over a partition, and its grid makes no M6 to M9
+# stacks once M8 straps of its own are there, so these are drawn here.
+# Without them a bump's current reached the M9 straps beside its own only
+# through the partitions' thin M6 pins. Every second gap gets a strap, the
+# nets alternating, which gives each net the M8 pitch.
+set m8_layer [$tech findLayer M8]
+set pin_centres {}
+foreach mterm [$partition getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M6"} {
+                lappend pin_centres [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+}
+set gap_step [expr {round($m8_pitch * $dbu / 4)}]
+set m9_straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9" && [$wire getDX] == $strap_dbu} {
+                lappend m9_straps [list $net_name [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+}
+set m8_straps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set centres [lsort -integer [lmap c $pin_centres {expr {[$box yMax] - $c}}]]
+    } else {
+        set centres [lsort -integer [lmap c $pin_centres {expr {[$box yMin] + $c}}]]
+    }
+    for {set index 0} {$index < [llength $centres] - 1} {incr index 2} {
+        set net_name [expr {$index % 4 == 0 ? "VDD" : "VSS"}]
+        set middle [expr {([lindex $centres $index] + [lindex $centres $index+1]) / 2}]
+        if {abs([lindex $centres $index+1] - [lindex $centres $index] - $gap_step) > 1} {
+            error "M6 pins of $partition_master are not [expr {$m8_pitch / 4}] um apart"
+        }
+        set swire [lindex [[$block findNet $net_name] getSWires] 0]
+        set low [expr {$middle - $strap_dbu / 2}]
+        odb::dbSBox_create $swire $m8_layer [$box xMin] $low [$box xMax] [expr {$low + $strap_dbu}] STRIPE
+        foreach strap $m9_straps {
+            lassign $strap strap_net left right
+            if {$strap_net eq $net_name && $left >= [$box xMin] && $right <= [$box xMax]} {
+                odb::dbSBox_create $swire $strap_via [expr {($left + $right) / 2}] $middle STRIPE
+            }
+        }
+        incr m8_straps
+    }
+}
+puts "M8 straps over the partitions: $m8_straps"
 
 # Check supplies and grid
 check_supply_pins

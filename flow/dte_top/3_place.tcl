@@ -62,6 +62,12 @@ read_db $results/1_floorplan.odb
 read_sdc_strict $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
+
+# Keep the port buffers through every later repair
+# Timing repair otherwise takes out those that do not pay, and every port
+# that switches needs its own buffer.
+set_opt_config -keep_port_buffers 1
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Place once without timing to find where the flops sit

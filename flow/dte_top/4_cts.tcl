@@ -23,6 +23,8 @@ set start_x [expr {[$die xMin] / double($dbu) + 3.0}]
 puts [format "Trunk from %.1f to %.1f um at y %.3f um" $start_x $centre_x $trunk_y]
 
 # Build the trunk: the pin drives the first buffer and the last drives every load of clk
+# Buffers and nets get different names, because a netlist in which a cell
+# and a net share a name does not read in Verilator.
 set loads {}
 set port_net [$clock_port getNet]
 foreach iterm [$port_net getITerms] {
@@ -34,7 +36,7 @@ set trunk_nets {}
 set net $port_net
 for {set stage 0} {$stage <= $stages} {incr stage} {
     set x [expr {$start_x + $stage * ($centre_x - $start_x) / $stages}]
-    set buffer [odb::dbInst_create $block $trunk_master clk_trunk_$stage]
+    set buffer [odb::dbInst_create $block $trunk_master clk_trunk_buffer_$stage]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($trunk_y * $dbu) - [$trunk_master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -110,6 +112,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair the test enables again on the placed tree
+# Both are freed from case analysis, as at placement, because timing repair
+# moves their loads and a constant net is never repaired. The margin covers
+# the routed wires, which the estimate undercounts.
+set test_enables [get_ports {scan_en test_mode}]
+unset_case_analysis $test_enables
+estimate_parasitics -placement
+repair_design -slew_margin $enable_slew_margin
+set_case_analysis 0 $test_enables
 detailed_placement
 check_placement -verbose
 check_macros

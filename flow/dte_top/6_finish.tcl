@@ -18,6 +18,21 @@ check_macros
 check_supply_pins
 check_grid {VDD VSS}
 
+# Check that no cell has the name of a net
+# Verilator refuses such a netlist, so gate-level simulation could not read it.
+set net_names [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    dict set net_names [$net getName] 1
+}
+set clashes [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[dict exists $net_names [$inst getName]] ? [$inst getName] : [continue]}
+}]
+if {[llength $clashes] > 0} {
+    guard_fail names "[llength $clashes] cells have the name of a net: [lrange $clashes 0 4]"
+} else {
+    guard_pass names "no cell has the name of a net"
+}
+
 # Write the final views before extraction, which drops the router's patches
 write_db $results/6_final.odb
 write_def $results/6_final.def

@@ -68,7 +68,11 @@ set spine_strap_width 0.312
 set spine_strap_pitch 5.4
 set power_layers {M8 M9}
 set power_strap_width 1.6
-set power_strap_pitch 21.6
+
+# Run M8 at half the M9 pitch, so that every row of the spine lies within
+# about 5 um of an M8 strap of each net. At the M9 pitch its top rows were
+# 23 um away on the M5 straps alone and dropped 35 mV in the estimate.
+set power_strap_pitches {M8 10.8 M9 21.6}
 set upper_cut_pitch 0.114
 set tap_distance 25
 
@@ -111,7 +115,12 @@ set clock_max_slew 50
 # Keep 20 ps of hold in hand on estimated wires, since extraction took up to
 # 11 ps of a 10 ps margin at the fast corner
 set hold_margin 20
-set setup_margin 0
+
+# Aim setup repair 40 ps past zero, because sign-off's extraction puts the
+# mean clock arrival, from which port budgets count, about 35 ps later than
+# the flow does, and the backdoor inputs missed by 27 ps at zero
+set setup_margin 40
+set enable_slew_margin 20
 
 # Global routing
 set route_adjustment 0.25

@@ -24,6 +24,7 @@ proc read_top_design {odb {tree_built 0}} {
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layers $::clock_estimate_layers
     set_dont_use $::dont_use
+    set_opt_config -keep_port_buffers 1
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_layers
     set ::clock_tree_built $tree_built
 
