@@ -12,10 +12,14 @@ design specification.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels from the routed layouts and
-writes them to ``build/handoff/dte_top/`` and ``build/handoff/dte_bank_group/``.
-It runs the flow first wherever a layout is out of date. The views come from
-the same databases that sign-off reads.
+``make views-bg`` builds the partition's views from its routed layout into
+``build/dte_bank_group/views/`` (LEF, Liberty and SPEF of each corner, each
+written in a session of its own, and the SDC without ``set_driving_cell``),
+beside ``6_final.gds`` and ``6_final.v``. ``make finish-top`` builds the top's
+GDS, netlist, SPEF of each corner and SDC into ``build/dte_top/``. Both run the
+flow first wherever a layout is out of date, and the views come from the same
+databases that sign-off reads. The top's own LEF and Liberty have no make
+target yet, and the table below gives the names that the hand-off will use.
 
 .. list-table::
    :header-rows: 1
