@@ -10,3 +10,4 @@ route-bg-1,2026-12-20,abbcb87,dte_bank_group,detailed route,50.5,0,15.1,0,0,2997
 route-top-1,2026-12-20,55337c0,dte_top,detailed route,17.1,0,7.6,0,0,35578,,die 692.2 x 327.8 um; aspect 2.11; IR estimate VDD 4.99%
 route-bg-2,2026-12-20,9e505ba,dte_bank_group,detailed route,66.0,0,15.7,0,0,34541,5343.1,depth 9; die 164.2 x 134.5 um; aspect 1.221; signoff IR 0.406% VDD
 route-top-2,2026-12-20,75d2a6e,dte_top,detailed route,18.3,0,-3.5,0,0,33321,,run5; die 698.6 x 330.5 um; aspect 2.114; IR estimate 1.93% VDD; netlist before the per-column write register
+place-top-3,2026-12-20,75d2a6e,dte_top,placement,20.3,0,,,,,,final RTL with one write register per column; placed against the partition's placed views; die 698.6 x 330.5 um
