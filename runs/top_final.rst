@@ -60,3 +60,16 @@ from the north pins eat the input budget. The full sign-off of this layout
 was stopped before its end: lock, size, design and bench passed, and
 structure, equiv, crossings, coverage, grid, placement and rtl failed only on
 stale pending rows. Timing, DRC, LVS, IR, power and the rest were not judged.
+
+Write bus fan-out
+-----------------
+
+Placement on the partition's placed views at commit a0ae9b9's flow read
+-45.0 ps, on the write word's spine register ``u_write_path.wr_data[87]``
+driving ``u_bg3/wr_data[87]`` (12 stages) and ``u_bg7`` (-34.1 ps): one
+register drove the write bus of all eight partitions. The RTL now keeps one
+copy of that register for each column of partitions, as the plan draws the
+spine, with no change of latency; the testbench's ten runs pass on it. Placed
+again with the scripts of commit 75d2a6e (run place-top-3), the worst
+endpoint has +20.3 ps, on ``bd_rsp_ready`` into the backdoor's response
+registers.
