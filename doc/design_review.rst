@@ -1,10 +1,11 @@
 Sweetgrass-DTE design review
 ============================
 
-The plan was reviewed before any design work, against the statement of work
-alone, by reviewers who had no part in writing it. They worked concrete cases
-through it and recomputed its budgets, and reported only faults that they could
-show. Each row gives the failing case, its severity, the fix that this design
+The plan was reviewed once before any design work, by reading, against the
+statement of work alone, in three independent passes: ordinary operation,
+then limits, errors and mode changes, then budgets. Each pass worked concrete
+cases through the plan, recomputed its budgets and kept only faults that it
+could show. Each row gives the failing case, its severity, the fix that this design
 carries and the test or run that covers it. Later reviews of changes to the
 architecture add rows below. Rows R2-1 to R2-4 come from a second review of
 the plan, which also worked cases by reading it; each case held for the plan
