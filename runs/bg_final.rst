@@ -69,7 +69,13 @@ design, equiv, placement, lvs, crossings, routing, electrical, parasitics,
 corners, slack, grid, exceptions, constrained, clocks, sdc, bench and rtl.
 Coverage, mutants, gatesim, macros, power, drc and goals failed only on
 pending rows that no longer matched a failure; those rows are gone. On the
-final layout the layout and timing checks were run again with ``--only`` (run
-``final_bg_layout``), and ir alone before that. DRC ran on 48 of 238 windows
-and found only markers of rules that stock blocks also break. Gate
-simulation, coverage and power were not run again on the final layout.
+final layout, run ``final_bg_layout`` (``--only`` placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical,
+sdc, constrained, exceptions, goals and record, with ``--record``) passed all
+17 judged checks in 33 minutes: setup +71.3 ps, hold +16.3 ps, IR within
+0.5%, power 60.8 mW, die aspect 1.2213. ``runs/signoff.csv`` holds its
+figures, written by the sign-off command's ``--record``. DRC ran on 48 of 238 windows
+and found only markers of rules that stock blocks also break. The
+function and logic checks (bench, coverage, mutants, gate simulation,
+equivalence, rtl, structure, crossings) were not run again on the final
+netlist.

@@ -26,8 +26,8 @@ typical-only Liberty with a 10% derate and are estimates.
 
 | Target | Specification | Partition `dte_bank_group` | Top `dte_top` | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +54.9 ps (sign-off) | +18.3 ps (flow); the last sign-off, on the previous layout, missed by 14.3 ps on `bd_req_data` | final_bg_layout, route-top-2 |
-| Hold at SS and FF | slack >= 0 | +14.5 ps (sign-off) | -3.5 ps at FF (flow); +14.2 ps by sign-off on an earlier layout | route-bg-2, route-top-2 |
+| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +71.3 ps (sign-off) | +18.3 ps (flow); the last sign-off, on the previous layout, missed by 14.3 ps on `bd_req_data` | final_bg_layout, route-top-2 |
+| Hold at SS and FF | slack >= 0 | +16.3 ps (sign-off) | -3.5 ps at FF (flow); +14.2 ps by sign-off on an earlier layout | final_bg_layout, route-top-2 |
 | Placed timing at SS, before routing | WNS no worse than -45 ps | +57.8 ps | +20.3 ps worst endpoint, with the per-column write register, on the partition's placed views | route-bg-2, place-top-3 |
 | Throughput | one 640-bit burst every 4 cycles | | 4.00 cycles a burst (`bench_burst_interval_cycles`) | testbench run workload |
 | Launch to first beat | at most 9 cycles, equal for all 32 banks | 7 cycles for every bank | | `make launch-to-beat` |
@@ -46,10 +46,12 @@ is 31% over its planned 16,000 cells; the timing checker, the backdoor and the
 read crossbar's pipeline registers take most of it, and no function was cut
 to reach a count.
 
-The partition passed every check of a full sign-off run except those whose
-stale pending rows have since been removed, and its layout checks were run
-again on the final layout; no single full run has yet given SIGNOFF PASS on
-its final GDS. The top's last layout predates the final RTL (one spine
+The partition passed every check of a full sign-off run on its 17:31 layout
+except those whose stale pending rows have since been removed. On its final
+layout (SRAM straps added for IR) the 17 layout, timing and project checks
+were run again and all passed (run final_bg_layout, whose figures are in
+`runs/signoff.csv`), but the function and logic checks were not run again on
+its final netlist, so no single full run has yet given SIGNOFF PASS. The top's last layout predates the final RTL (one spine
 register of the write word per column of partitions) and its full sign-off
 was stopped before it ended, so the top is not signed off.
 
@@ -97,8 +99,8 @@ with room (about 10 GB); a link to a cache folder works.
 - The top's layout must be rebuilt from the final RTL and signed off in one
   full run; its last sign-off showed a 14.3 ps setup miss at the backdoor
   inputs on the previous layout, and its DRC, LVS and IR checks were not run.
-- The partition needs one full sign-off run on its final GDS, with
-  `--record`, to give SIGNOFF PASS and the `levels` check of the top.
+- The partition needs one full sign-off run on its final GDS to give SIGNOFF
+  PASS and the `levels` check of the top.
 - The project's own flat timing, clock insertion, scan shift and reset X
   checks last ran on the first-pass layouts (flat timing then failed at SS on
   scan ports, whose functional budget has since changed, and at FF on the
