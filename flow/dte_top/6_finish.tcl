@@ -7,8 +7,8 @@ source $flow_dir/timing.tcl
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 
-# Read the routed design
-read_top_design $results/5_route.odb 1
+# Read the routed design after its ECO
+read_top_design $results/5_eco.odb 1
 
 # Fill every row of the spine
 filler_placement $fill_cells

@@ -15,6 +15,9 @@ PARTITION_LEF ?= $(PARTITION_ABSTRACT)/dte_bank_group.lef
 PARTITION_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ss.lib
 PARTITION_FAST_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ff.lib
 PARTITION_GDS ?= $(BUILD)/dte_bank_group/6_final.gds
+PARTITION_VIEWS ?= $(PARTITION_ABSTRACT)
+PARTITION_VIEW_LIBS = $(foreach corner,ss ff tt,$(PARTITION_VIEWS)/dte_bank_group_$(corner).lib)
+TOP_CORNERS := SS FF TT
 TOP_COMMON := $(TOP_FLOW)/settings.tcl flow/common/checks.tcl flow/common/scan.tcl tools/tools.mk
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) \
@@ -22,15 +25,17 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(TOP_OUT) TOP_NETLIST=$(TOP_NETL
 	PARTITION_FAST_LIB=$(PARTITION_FAST_LIB)
 TOP_BACKEND := $(TOP_COMMON) $(TOP_FLOW)/timing.tcl
 
-.PHONY: floorplan-top place-top cts-top route-top finish-top gds-top ir-top check-floorplan top-stamp-always
+.PHONY: floorplan-top place-top cts-top route-top eco-top finish-top gds-top ir-top views-top check-floorplan top-stamp-always
 
 floorplan-top: $(TOP_OUT)/1_floorplan.odb
 place-top: $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.png
 cts-top: $(TOP_OUT)/4_cts.odb
 route-top: $(TOP_OUT)/5_route.odb
+eco-top: $(TOP_OUT)/5_eco.odb
 finish-top: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
 gds-top: $(TOP_OUT)/6_final.gds
 ir-top: $(TOP_OUT)/reports/6_final_ir.rpt
+views-top: $(TOP_OUT)/views/dte_top.lef $(TOP_OUT)/6_final.gds
 
 # Stamp each stage with a hash of its inputs, so that a stage is redone when
 # their content changes and never for their dates alone
@@ -58,15 +63,23 @@ $(TOP_OUT)/stamps/5_route.inputs: $(TOP_OUT)/4_cts.odb $(TOP_SDC) $(PARTITION_LE
 		$(TOP_FLOW)/5_route.tcl $(TOP_BACKEND) top-stamp-always
 	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^) /opt/signoff/sdc.tcl
 
-$(TOP_OUT)/stamps/6_final.inputs: $(TOP_OUT)/5_route.odb $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB) \
+$(TOP_OUT)/stamps/5_eco.inputs: $(TOP_OUT)/5_route.odb $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB) \
+		$(TOP_FLOW)/5_eco.tcl $(TOP_BACKEND) top-stamp-always
+	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^) /opt/signoff/sdc.tcl
+
+$(TOP_OUT)/stamps/6_final.inputs: $(TOP_OUT)/5_eco.odb $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB) \
 		$(TOP_FLOW)/6_finish.tcl $(TOP_BACKEND) top-stamp-always
 	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^) /opt/signoff/sdc.tcl
+
+$(TOP_OUT)/stamps/views.inputs: $(TOP_OUT)/6_final.odb $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_VIEW_LIBS) \
+		$(TOP_FLOW)/views.tcl $(TOP_FLOW)/settings.tcl tools/tools.mk top-stamp-always
+	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^)
 
 top-stamp-always:
 
 # Threads are pinned so that runs repeat exactly
 $(TOP_OUT)/1_floorplan.odb $(TOP_OUT)/3_place.odb $(TOP_OUT)/4_cts.odb $(TOP_OUT)/5_route.odb \
-	$(TOP_OUT)/6_final.odb $(TOP_OUT)/reports/6_final_ir.rpt: THREADS = 4
+	$(TOP_OUT)/5_eco.odb $(TOP_OUT)/6_final.odb $(TOP_OUT)/reports/6_final_ir.rpt $(TOP_OUT)/views/dte_top.lef: THREADS = 4
 
 # Floorplan with partitions, pins, scan flops, taps and grid
 $(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/stamps/1_floorplan.inputs
@@ -96,6 +109,13 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/stamps/5_route.inputs
 	@grep -h "GRT-9010\|GRT-0018\|Total   " $(TOP_OUT)/logs/5_route.log | tail -n 4
 	@cat $(TOP_OUT)/reports/5_route_summary.txt
 
+# Hold repair on extracted wires, routing only the nets it touches
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/stamps/5_eco.inputs
+	@mkdir -p $(TOP_OUT)/logs
+	@echo "ECO of dte_top"
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_OUT)/logs/5_eco.log $(TOP_FLOW)/5_eco.tcl
+	@cat $(TOP_OUT)/reports/5_eco_before_summary.txt $(TOP_OUT)/reports/5_eco_summary.txt
+
 # Fill, final views, parasitics and timing on them
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/stamps/6_final.inputs
 	@mkdir -p $(TOP_OUT)/logs
@@ -122,6 +142,15 @@ $(TOP_OUT)/reports/6_final_ir.rpt: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/ir.tcl $(T
 	@echo "IR drop of dte_top"
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_OUT)/logs/6_final_ir.log $(TOP_FLOW)/ir.tcl || { cat $@; mv $@ $(TOP_OUT)/reports/6_final_ir_failed.rpt; exit 1; }
 	@cat $@
+
+# Hand-off views of the routed top: abstract, netlist, constraints, and a
+# timing model and parasitics for each corner, each corner in a session of its own
+$(TOP_OUT)/views/dte_top.lef: $(TOP_OUT)/stamps/views.inputs
+	@mkdir -p $(TOP_OUT)/logs
+	@set -e; for corner in $(TOP_CORNERS); do \
+	  echo "Routed views of dte_top at $$corner"; \
+	  $(TOP_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) VIEW_CORNER=$$corner $(PNR_RUN) -log $(TOP_OUT)/logs/views_$$corner.log $(TOP_FLOW)/views.tcl; \
+	done
 
 # Draw the placed layout with OpenROAD, which reads the DEF but not the database
 $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb $(TOP_FLOW)/picture.tcl

@@ -1,0 +1,129 @@
+# Top ECO on the routed design
+#
+# Routing repairs hold on estimated wires, and extraction then leaves a few
+# input paths at the fast corner a picosecond or so short. This stage times
+# the routed top on extracted parasitics, repairs hold there, and routes
+# only the nets whose pins changed or moved. Every other wire stays as the
+# router drew it.
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/../common/checks.tcl
+source $flow_dir/timing.tcl
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+
+# Aim hold 8 ps past zero on extracted wires. Sign-off read the routed top's
+# worst hold at the fast corner 1.1 ps lower than the flow's extraction did.
+set eco_hold_margin 8
+
+# Read the routed design and time it on its extracted wires
+read_top_design $results/5_route.odb 1
+set block [ord::get_db_block]
+proc extract_corners {results} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    foreach corner $::corners {
+        write_spef $results/5_eco_$corner.spef
+        read_spef -corner $corner $results/5_eco_$corner.spef
+    }
+}
+extract_corners $results
+report_stage 5_eco_before $reports
+
+# Remember every cell's master, place and status
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Repair hold on the extracted wires, keeping setup
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+
+# Legalize the new cells while every old one stays where it is
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that are new, moved or resized, and destroy their nets' wires
+set changed_cells 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            continue
+        }
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed 0
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+if {$removed > 0} {
+    guard_fail eco "$removed cells were removed, whose nets this stage does not track"
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: $changed_cells cells new, moved or resized; [dict size $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental -guide_file $results/route_eco.guide
+detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+    -verbose 1
+set violations 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+    set stream [open $reports/5_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+}
+if {$violations > 0} {
+    guard_fail drc "$violations routing violations after the ECO, listed in 5_eco_drc.rpt"
+} else {
+    guard_pass drc "no routing violations after the ECO"
+}
+set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
+if {$antennas > 0} {
+    guard_fail antenna "$antennas nets break the antenna rules"
+} else {
+    guard_pass antenna "no antenna violations"
+}
+check_supply_pins
+
+# Time the result on fresh extraction
+extract_corners $results
+report_stage 5_eco $reports
+set stream [open $reports/5_eco_summary.txt a]
+puts $stream "eco_cells $changed_cells"
+puts $stream "eco_nets [dict size $touched]"
+puts $stream "drc $violations"
+close $stream
+if {[llength $::guard_failures] > 0} {
+    write_db $results/5_eco_failed.odb
+}
+end_guards
+write_db $results/5_eco.odb
+puts "ECO design written to $results/5_eco.odb"
