@@ -57,7 +57,7 @@ BG_SYNCHRONISERS ?= none
 TOP_SYNCHRONISERS ?= u_reset.u_sync.* u_reg_reset.* u_bridge.u_request_sync.* u_bridge.u_done_sync.*
 
 # Layout stages that the flows provide, to GDS and the partition's views
-SIGNOFF_LAYOUTS ?= finish-bg views-bg finish-top
+SIGNOFF_LAYOUTS ?= finish-bg views-bg finish-top ir-top views-top
 
 all: designs synth-bg synth-top $(SIGNOFF_LAYOUTS)
 
@@ -143,7 +143,7 @@ signoff-function-top: designs
 
 # Checks of every landing: the sources, both levels' constraints, the
 # partition through placement with its equivalence, and the floorplan targets
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh

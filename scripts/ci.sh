@@ -7,7 +7,7 @@ passed=0
 failed=0
 failures=""
 mkdir -p build/ci
-checks="${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+checks="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 
 # Report a finished step from its log and exit status
 report() {

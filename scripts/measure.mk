@@ -14,17 +14,15 @@ MEASURE_STAGE ?= 6_final
 MEASURE_BG_NETLIST ?= $(BUILD)/dte_bank_group/$(MEASURE_STAGE).v
 MEASURE_TOP_NETLIST ?= $(BUILD)/dte_top/$(MEASURE_STAGE).v
 MEASURE_PARASITICS ?= $(if $(filter 6_final,$(MEASURE_STAGE)),extracted,none)
-MEASURE_BG_SPEF ?= $(BUILD)/dte_bank_group/6_final_CORNER.spef
-MEASURE_TOP_SPEF ?= $(BUILD)/dte_top/6_final_CORNER.spef
+MEASURE_BG_SPEF ?= $(BUILD)/dte_bank_group/views/dte_bank_group_CORNER.spef
+MEASURE_TOP_SPEF ?= $(BUILD)/dte_top/views/dte_top_CORNER.spef
 
-# Parasitics file of each timing corner
-# The kit has one set of extraction rules, so the typical corner reads the
-# slow corner's copy.
-MEASURE_SPEF_NAMES ?= SS:slow FF:fast TT:slow
+# Parasitics file of each timing corner, from each level's hand-off views
+MEASURE_SPEF_NAMES ?= SS:ss FF:ff TT:tt
 MEASURE_SDC ?= constraints/dte_top.func.sdc
 MEASURE_SRAM_MODELS := sim/models/fakeram_256x128.v sim/models/fakeram7_256x32.v
 
-FLAT_CORNERS ?= SS FF
+FLAT_CORNERS ?= SS FF TT
 INSERTION_CORNERS ?= SS FF TT
 
 .PHONY: measures scan-shift scan-shift-bg scan-shift-top xcheck xcheck-rtl xcheck-synth xcheck-final \

@@ -67,7 +67,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels with mutants, the partition through placement with its equivalence check, the early sign-off of both levels, the top through placement and the floorplan check |
+| `make ci` | the test command: function checks of both levels with line and branch coverage and mutants, the partition through placement with its equivalence check, the early sign-off of both levels, the top through placement and the floorplan check |
 | `make bench` | every testbench run in Verilator (`make bench-sim` in the four-state simulator, `make bench-depth` at window depths 4, 8 and 16) |
 | `make model` | the two Murphi protocol models, outside CI |
 | `make synth-bg synth-top` | synthesis of each level |
