@@ -13,13 +13,16 @@ Hand-off views
 --------------
 
 ``make views-bg`` builds the partition's views from its routed layout into
-``build/dte_bank_group/views/`` (LEF, Liberty and SPEF of each corner, each
-written in a session of its own, and the SDC without ``set_driving_cell``),
-beside ``6_final.gds`` and ``6_final.v``. ``make finish-top`` builds the top's
-GDS, netlist, SPEF of each corner and SDC into ``build/dte_top/``. Both run the
-flow first wherever a layout is out of date, and the views come from the same
-databases that sign-off reads. The top's own LEF and Liberty have no make
-target yet, and the table below gives the names that the hand-off will use.
+``build/dte_bank_group/views/``, and ``make views-top`` builds the top's into
+``build/dte_top/views/``: the LEF, a Liberty timing model and a SPEF of each
+corner, each corner written in a session of its own, the netlist, and the SDC
+as signed off beside the copy without ``set_driving_cell`` from which the
+models are written. Each level's GDS is ``6_final.gds`` beside its views.
+Both targets run the flow first wherever a layout is out of date, and the
+views come from the same databases that sign-off reads.
+
+The timing model leaves out path exceptions given with ``-through`` or
+``-to``, so a model can be tighter than the layout it stands for.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +31,7 @@ target yet, and the table below gives the names that the hand-off will use.
      - Files (``dte_top``, and likewise ``dte_bank_group``)
      - Notes
    * - GDS
-     - ``dte_top.gds``
+     - ``6_final.gds``
      - the top with the eight partitions, the standard cells and the SRAMs
        merged in
    * - LEF
@@ -42,11 +45,13 @@ target yet, and the table below gives the names that the hand-off will use.
      - final netlist with scan chains, clock tree and repair buffers,
        partitions as instances
    * - SPEF
-     - ``dte_top.spef``
-     - extracted parasitics of the level's own nets
+     - ``dte_top_ss.spef``, ``dte_top_ff.spef``, ``dte_top_tt.spef``
+     - extracted parasitics of the level's own nets, one file per corner
    * - SDC
-     - ``dte_top.func.sdc``, ``dte_top.shift.sdc``
-     - the constraints of each mode, as signed off
+     - ``constraints/dte_top.func.sdc``, ``constraints/dte_top.shift.sdc``
+     - the constraints of each mode, as signed off; the views hold the
+       functional one without ``set_driving_cell`` (``dte_top.views.sdc``),
+       and the top's also a copy of it as ``dte_top.sdc``
 
 .. list-table:: Corners
    :header-rows: 1
@@ -64,8 +69,8 @@ target yet, and the table below gives the names that the hand-off will use.
      - 0.7 V, 25 C
      - power and IR drop
 
-ASAP7 has one set of extraction rules, so one SPEF per level serves every
-corner. Each Liberty file is written in a session with only its own corner
+ASAP7 has one set of extraction rules, so the SPEF files of the corners come
+from the same rules. Each Liberty file is written in a session with only its own corner
 loaded, because with several loaded the fast view takes the slow
 clock-to-output and hides hold misses. The views are also written from
 constraints without driving cells on the inputs, so that no arc includes the
