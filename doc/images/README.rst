@@ -2,8 +2,9 @@ Layout pictures
 ===============
 
 These pictures are generated, not drawn. ``dte_top.png`` is the top level
-after placement, made by ``make place-top`` (``flow/dte_top/picture.tcl``)
-at commit 75d2a6e against the partition's placed views. ``dte_bank_group.png``
-is the partition after placement, made by ``make image-bg``
-(``flow/common/layout_image.tcl``) in the final partition run of commit
-9e505ba. Both come from OpenROAD reading the DEF of the stage.
+after placement in run route-top-3 (final RTL, against the partition's final
+routed views), made by ``make build/dte_top/3_place.png``
+(``flow/dte_top/picture.tcl``) with the flow of commit b95ded1.
+``dte_bank_group.png`` is the partition after placement, made by ``make
+image-bg`` (``flow/common/layout_image.tcl``) in the final partition run of
+commit 9e505ba. Both come from OpenROAD reading the DEF of the stage.
