@@ -17,6 +17,14 @@ set reports $results/reports
 # worst hold at the fast corner 1.1 ps lower than the flow's extraction did.
 set eco_hold_margin 8
 
+# Repair the core clock's inputs as if data could come 25 ps earlier than
+# their budget says. Their budget counts from the mean clock arrival, which
+# the top's sign-off takes over the top's own registers and flat timing over
+# the partitions' registers too. Flat timing at FF put that mean about 20 ps
+# earlier and read -17.3 ps of hold on bd_req_data[96], where sign-off of
+# the top read 0.0 ps.
+set eco_input_hold_extra 25
+
 # Read the routed design and time it on its extracted wires
 read_top_design $results/5_route.odb 1
 set block [ord::get_db_block]
@@ -36,9 +44,60 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# Return the reference pin of clk's input delays, and the earliest input
+# delays set on the core clock's inputs, as the constraints now stand
+proc core_input_delays {path} {
+    write_sdc $path
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set references {}
+    set earliest {}
+    foreach line [split $text \n] {
+        if {![string match "set_input_delay *-clock \\\[get_clocks {clk}\\\]*" $line]} {
+            continue
+        }
+        if {![regexp {\[get_ports \{(?:dfi_|bd_)} $line]} {
+            continue
+        }
+        if {[regexp -- {-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin]} {
+            dict set references $pin 1
+        }
+        if {[regexp -- {-min} $line] && [regexp {^set_input_delay (\S+)} $line -> value]} {
+            dict set earliest $value 1
+        }
+    }
+    return [list [dict keys $references] [dict keys $earliest]]
+}
+
 # Repair hold on the extracted wires, keeping setup
+# The inputs' earliest arrival is moved for the repair alone, against the
+# same reference pin that the constraints chose, and then put back; the
+# constraints are read back after each change to show that it replaced the
+# delay and added none.
+set core_inputs [get_ports -filter "direction == input" {dfi_* bd_*}]
+lassign [core_input_delays $results/5_eco_constraints.sdc] references earliest
+if {[llength $references] != 1 || $earliest ne {0.0000}} {
+    guard_fail eco "expected one reference pin and an earliest delay of 0 on clk's inputs, found {$references} and {$earliest}"
+    end_guards
+}
+set core_reference [list -clock clk -reference_pin [get_pins [lindex $references 0]]]
+puts "ECO: inputs of clk against [lindex $references 0], earliest arrival -$eco_input_hold_extra ps for the repair"
+set_input_delay {*}$core_reference -min [expr {-$eco_input_hold_extra}] $core_inputs
+lassign [core_input_delays $results/5_eco_constraints.sdc] references earliest
+if {$earliest ne [format %.4f [expr {-$eco_input_hold_extra}]]} {
+    guard_fail eco "the earlier arrival did not replace the inputs' delay: {$earliest}"
+    end_guards
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+set_input_delay {*}$core_reference -min 0 $core_inputs
+lassign [core_input_delays $results/5_eco_constraints.sdc] references earliest
+if {$earliest ne {0.0000}} {
+    guard_fail eco "the inputs' delay was not put back: {$earliest}"
+    end_guards
+}
+file delete $results/5_eco_constraints.sdc
 
 # Legalize the new cells while every old one stays where it is
 set locked {}
