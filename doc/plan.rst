@@ -729,16 +729,29 @@ Budgets and status
      - estimate from the plan, recomputed with the partition
    * - Clock insertion
      - 300 ps top, 230 ps partition, 60 ps margin
-     - estimate from the plan
+     - partition 214 ps, met; top 331 to 349 ps to the partition clock
+       pins, missed; 568.2 ps to the worst flop at SS, under the 590 ps cap
+       (run eco-top-2)
    * - Core skew
      - 100 ps
      - specification
    * - IR drop
      - 0.5% partition, 2.5% top
-     - specification's split, top estimate 1.7%
+     - partition 0.406%, met (sign-off); top 5.25% on VDD, missed
+       (sign-off, run eco-top-2)
    * - SLVT
      - at most 28% of cells, counted by the project's own script
      - specification
    * - Hold buffers
      - about 5 per SRAM input, 720 inputs per partition
      - estimate from the plan
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a0ae9b9, the last change to ``rtl/`` (one spine
+register of the write word for each column of partitions). Both levels were
+taken from it through routing, GDS and the full sign-off run, and the reset
+X check and scan shift passed on its final netlists. From here on an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit states that reason.
