@@ -11,3 +11,6 @@ route-top-1,2026-12-20,55337c0,dte_top,detailed route,17.1,0,7.6,0,0,35578,,die 
 route-bg-2,2026-12-20,9e505ba,dte_bank_group,detailed route,66.0,0,15.7,0,0,34541,5343.1,depth 9; die 164.2 x 134.5 um; aspect 1.221; signoff IR 0.406% VDD
 route-top-2,2026-12-20,75d2a6e,dte_top,detailed route,18.3,0,-3.5,0,0,33321,,run5; die 698.6 x 330.5 um; aspect 2.114; IR estimate 1.93% VDD; netlist before the per-column write register
 place-top-3,2026-12-20,75d2a6e,dte_top,placement,20.3,0,,,,,,final RTL with one write register per column; placed against the partition's placed views; die 698.6 x 330.5 um
+route-top-3,2026-12-20,b95ded1,dte_top,detailed route,40.1,0,-0.3,0,0,36900,,final RTL on the partition's final views; SS setup and FF hold on extracted wires; sign-off hold at FF -1.4 ps on bd_req_data[116]; insertion at SS 331 to 349 ps to partition pins and 550 to 568 ps to the top's flops; IR estimate 1.81% VDD
+eco-top-1,2026-12-20,a6f5a8a,dte_top,ECO,40.1,0,3.7,,0,37137,,hold repair on extracted wires (margin 8 ps) and routing of 646 touched nets; sign-off hold at FF 0.0 ps (-0.005 ps) on bd_req_data[96] and every check up to macros passed; flat timing FF hold -17.3 ps
+eco-top-2,2026-12-20,c00c631,dte_top,ECO,27.2,0,14.8,,0,37528,,as eco-top-1 with the core clock's inputs repaired for 25 ps of earlier data; 628 hold buffers and 1271 nets routed again
