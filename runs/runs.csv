@@ -14,3 +14,5 @@ place-top-3,2026-12-20,75d2a6e,dte_top,placement,20.3,0,,,,,,final RTL with one 
 route-top-3,2026-12-20,b95ded1,dte_top,detailed route,40.1,0,-0.3,0,0,36900,,final RTL on the partition's final views; SS setup and FF hold on extracted wires; sign-off hold at FF -1.4 ps on bd_req_data[116]; insertion at SS 331 to 349 ps to partition pins and 550 to 568 ps to the top's flops; IR estimate 1.81% VDD
 eco-top-1,2026-12-20,a6f5a8a,dte_top,ECO,40.1,0,3.7,,0,37137,,hold repair on extracted wires (margin 8 ps) and routing of 646 touched nets; sign-off hold at FF 0.0 ps (-0.005 ps) on bd_req_data[96] and every check up to macros passed; flat timing FF hold -17.3 ps
 eco-top-2,2026-12-20,c00c631,dte_top,ECO,27.2,0,14.8,,0,37528,,as eco-top-1 with the core clock's inputs repaired for 25 ps of earlier data; 628 hold buffers and 1271 nets routed again
+signoff-bg-final,2026-12-20,b95ded1,dte_bank_group,sign-off,71.3,0,16.3,,0,19782,5343.1,full sign-off of the final GDS of the flow at commit 9e505ba: SIGNOFF PASS with 28 checks passed; IR 0.406% VDD; power 60.8 mW
+signoff-top-final,2026-12-20,c00c631,dte_top,sign-off,12.0,0,16.1,,,22105,5803.7,full sign-off of run eco-top-2: 27 checks passed; ir failed (5.25% VDD against 2.5%) and drc failed (four rules in 476 of 2380 windows); power 513.0 mW

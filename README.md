@@ -14,46 +14,55 @@ copies of one hardened bank-group partition, `dte_bank_group`.
 
 The partition after placement is in `doc/images/dte_bank_group.png`.
 
-The design is **not signed off**. Each miss stands in `signoff/pending` with
-its figure, and the table below gives the state.
+The partition `dte_bank_group` is signed off: one full run of the `signoff`
+command on its final GDS gave SIGNOFF PASS (28 checks passed, run
+signoff-bg-final). The top `dte_top` is **not signed off**: its full run on
+the final layout (signoff-top-final) passed 27 checks and failed two, the
+static IR drop and DRC, which stand in `signoff/pending` with their figures. The RTL is frozen at commit a0ae9b9 (see
+the design specification, section RTL freeze).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`);
 "flow" figures are the flow's own reports, "sign-off" figures are the
-`signoff` command's. Figures on the SRAM paths rest on the SRAMs'
-typical-only Liberty with a 10% derate and are estimates.
+`signoff` command's, and "own" figures are the project's own checks
+(`make measures`) on the final layouts of both levels. The partition's
+layout is that of the flow at commit 9e505ba, the top's that of the flow at
+commit c00c631 on the RTL of commit a0ae9b9. Figures on the SRAM paths rest on
+the SRAMs' typical-only Liberty with a 10% derate and are estimates.
 
 | Target | Specification | Partition `dte_bank_group` | Top `dte_top` | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +71.3 ps (sign-off) | +18.3 ps (flow); the last sign-off, on the previous layout, missed by 14.3 ps on `bd_req_data` | final_bg_layout, route-top-2 |
-| Hold at SS and FF | slack >= 0 | +16.3 ps (sign-off) | -3.5 ps at FF (flow); +14.2 ps by sign-off on an earlier layout | final_bg_layout, route-top-2 |
-| Placed timing at SS, before routing | WNS no worse than -45 ps | +57.8 ps | +20.3 ps worst endpoint, with the per-column write register, on the partition's placed views | route-bg-2, place-top-3 |
+| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +71.3 ps (sign-off) | +12.0 ps (sign-off, on `bd_req_data[3]` behind its hold buffers); +27.2 ps (flow); +61.5 ps flat across both levels (own) | signoff-bg-final, signoff-top-final |
+| Hold at SS and FF | slack >= 0 | +16.3 ps (sign-off) | +16.1 ps (sign-off); +14.8 ps at FF (flow); +8.2 ps at FF and +22.0 ps at SS flat (own) | signoff-bg-final, signoff-top-final |
+| Placed timing at SS, before routing | WNS no worse than -45 ps | +57.8 ps | +45.8 ps on the partition's final views | route-bg-2, route-top-3 |
 | Throughput | one 640-bit burst every 4 cycles | | 4.00 cycles a burst (`bench_burst_interval_cycles`) | testbench run workload |
 | Launch to first beat | at most 9 cycles, equal for all 32 banks | 7 cycles for every bank | | `make launch-to-beat` |
 | Read data at exactly CL, at CL 32, under full backdoor load | every bank | passes for all 32 banks | | testbench run cl_backdoor |
-| Clock insertion, block pin to every flop and SRAM | at most 590 ps | 152 to 214 ps inside | 442 to 473 ps to the top's flops, 260 to 272 ps to the partition pins (so at most about 486 ps to a partition flop, by adding the levels) | route-bg-2, route-top-2 |
-| Core skew | at most 100 ps | 27.7 ps (sign-off) | 82.2 ps on flat timing of the first-pass layouts | route-bg-1, route-top-1 |
-| Outline | partition aspect 1.2 to 1.6 at 54%; top about 2:1 (1.8 to 2.2) | 164.2 x 134.5 um, aspect 1.221, 54.5% | 698.6 x 330.5 um, aspect 2.114, channels 10.3 um | route-bg-2, route-top-2 |
+| Clock insertion, block pin to every flop and SRAM | at most 590 ps | 152 to 214 ps inside | 568.2 ps at SS, flat, to the worst of the top's flops; 485.7 to 548.0 ps to the flops of the eight placements (own); 331 to 349 ps to the partition clock pins, over the plan's 300 ps budget (flow) | eco-top-2 |
+| Core skew | at most 100 ps | 27.7 ps (sign-off) | 82.5 ps at SS and 52.8 ps at FF, flat across both levels (own) | signoff-bg-final, eco-top-2 |
+| Outline | partition aspect 1.2 to 1.6 at 54%; top about 2:1 (1.8 to 2.2) | 164.2 x 134.5 um, aspect 1.221, 54.5% | 698.6 x 330.5 um, aspect 2.114, channels 10.3 um | route-bg-2, route-top-3 |
 | Routing layers | partition M1 to M6; top M1 to M7, power M8 and M9 | signals M2 to M6, power pins M5 and M6 | signals M2 to M7, power M8 and M9 | floorplan check |
-| Static IR drop | 0.5% partition, 2.5% top | 0.406% VDD, 0.353% VSS (sign-off) | 1.93% VDD, 1.56% VSS (flow estimate; sign-off not run) | final_bg_layout, route-top-2 |
-| SLVT share | at most 28% of cells | 2.7% (the clock tree) | 0% on the first pass | route-bg-2, route-top-1 |
-| Cells after synthesis | about 20,000 partition, 16,000 top, 176,000 in all | 19,782 at window depth 9 | 20,947 (the top's own logic) | depth-9, route-top-2 |
+| Static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.406% VDD, 0.353% VSS (sign-off) | **5.25% VDD, 4.68% VSS (sign-off), missed**; the flow's estimate, which counts only the SRAMs' power in the partitions, read 1.83% | signoff-bg-final, signoff-top-final |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC and LVS pass (sign-off) | **DRC fails on four rules (sign-off)**; LVS passes | signoff-bg-final, signoff-top-final |
+| SLVT share | at most 28% of cells | 2.69% (843 of 31,378 cells, the clock tree) | 0% of the top's 37,528 cells; 2.34% of the whole design (own) | eco-top-2 |
+| Cells after synthesis | about 20,000 partition, 16,000 top, 176,000 in all | 19,782 at window depth 9 | 22,105 (the top's own logic) | depth-9, route-top-3 |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 and 19 | 26 and 19 | `runs/mutants.rst` |
 
-Eight partitions and the top come to 179,203 cells after synthesis. The top
-is 31% over its planned 16,000 cells; the timing checker, the backdoor and the
-read crossbar's pipeline registers take most of it, and no function was cut
-to reach a count.
+Eight partitions and the top come to 180,361 cells after synthesis. The top
+is 38% over its planned 16,000 cells; the timing checker, the backdoor, the
+read crossbar's pipeline registers and the write word's copy for each column
+of partitions take most of it, and no function was cut to reach a count.
 
-The partition passed every check of a full sign-off run on its 17:31 layout
-except those whose stale pending rows have since been removed. On its final
-layout (SRAM straps added for IR) the 17 layout, timing and project checks
-were run again and all passed (run final_bg_layout, whose figures are in
-`runs/signoff.csv`), but the function and logic checks were not run again on
-its final netlist, so no single full run has yet given SIGNOFF PASS. The top's last layout predates the final RTL (one spine
-register of the write word per column of partitions) and its full sign-off
-was stopped before it ended, so the top is not signed off.
+The top's full sign-off run (signoff-top-final) passed lock, size, structure,
+design, equiv, crossings, coverage, bench, gatesim, placement, rtl, grid,
+electrical, parasitics, slack, corners, mutants, power, lvs, macros,
+exceptions, constrained, clocks, sdc, routing, levels and goals, and failed
+ir and drc (its deck read 476 of the die's 2,380 windows). The
+project's own checks on the final layouts passed: scan shift through all ten
+chains of both levels, the reset X check on the RTL, the synthesized and the
+final netlists, flat timing at SS, FF and TT, and clock insertion and skew at
+SS, FF and TT.
 
 ## Using the repository
 
@@ -72,7 +81,8 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make model` | the two Murphi protocol models, outside CI |
 | `make synth-bg synth-top` | synthesis of each level |
 | `make place-bg place-top` | floorplan and placement of each level |
-| `make finish-bg views-bg finish-top` | clock trees, routing, GDS and the partition's views |
+| `make finish-bg views-bg finish-top views-top` | clock trees, routing, the top's hold ECO on extracted wires, GDS and the hand-off views of both levels |
+| `make ir-top` | the flow's static IR estimate of the top at its bumps |
 | `make measures` | the project's own checks: scan shift, reset X check, flat timing, clock insertion and SLVT share |
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off of each |
 
@@ -96,20 +106,33 @@ with room (about 10 GB); a link to a cache folder works.
 
 `signoff/pending` lists every known miss with its figure. In short:
 
-- The top's layout must be rebuilt from the final RTL and signed off in one
-  full run; its last sign-off showed a 14.3 ps setup miss at the backdoor
-  inputs on the previous layout, and its DRC, LVS and IR checks were not run.
-- The partition needs one full sign-off run on its final GDS to give SIGNOFF
-  PASS and the `levels` check of the top.
-- The project's own flat timing, clock insertion, scan shift and reset X
-  checks last ran on the first-pass layouts (flat timing then failed at SS on
-  scan ports, whose functional budget has since changed, and at FF on the
-  backdoor inputs); they have to run again on the final layouts.
-- Mutant survivors that are test gaps stay listed in `runs/mutants.rst`.
+- The top's static IR drop misses: sign-off reads 5.25% on VDD and 4.68% on
+  VSS against the top's 2.5%. Sign-off draws each partition's own-run power
+  (60.8 mW) at the middle of its 24 M6 supply pins, which are 0.288 um wide,
+  and about 25 mV of the 36.8 mV on VDD lies on the last 9.3 um of pin from
+  the nearest M9 via stack. The top's own cells see at most 0.97%. The next
+  step is wider M6 supply pins in the partition and an M9 pair with stacks on
+  each partition's centre line, judged with the flow's estimate at the
+  partition's full power.
+- The top's DRC misses four rules that stock blocks do not break, all but one
+  in the power grid's via stacks: M6.W.2 (887 markers, M6 landing pads 1.6 um
+  tall in the spine's M5-to-M8 stacks, over the 0.64 um maximum), M7.W.2 (377,
+  M7 pads 1.6 um wide in the M6-to-M9 stacks on the partitions' pins),
+  V6.S.1-2-3 (3,781, V6 cuts of those stacks closer than the deck's 45 nm), and
+  V0.M1.AUX.3 (one marker on an OR2x2 cell in the spine, where detailed routing may use M1; the cause is not yet confirmed).
+  The stacks need cut arrays whose landing pads stay within 0.64 um and a
+  wider V6 cut pitch.
+- The flow's IR estimate (`make ir-top`) gives each partition only its
+  SRAMs' power (28 mW), so it reads far below sign-off (1.83% against
+  5.25%); it is not a stand-in for sign-off's figure.
+- The top's clock reaches the partition clock pins 331 to 349 ps after the
+  clock pin, over the plan's 300 ps share; the 590 ps cap holds with 22 ps to
+  spare. The second trunk segment leaves its track for a strap band and adds
+  about 50 ps (see `runs/top_final_rtl.rst`).
+- Mutant survivors that are test gaps stay listed in `runs/mutants.rst`; the
+  top catches 26 of 30, exactly its bar.
 - The DDR5 command encodings in the interface specification were written
   without the JEDEC text at hand and have not been compared with it.
-- The top's hand-off LEF and Liberty views have no make target yet; the
-  partition's views are built by `make views-bg`.
 
 The sign-off command's ASAP7 DRC reads only part of a large die (48 of 238
 windows of the partition), as its help says.
