@@ -16,3 +16,4 @@ eco-top-1,2026-12-20,a6f5a8a,dte_top,ECO,40.1,0,3.7,,0,37137,,hold repair on ext
 eco-top-2,2026-12-20,c00c631,dte_top,ECO,27.2,0,14.8,,0,37528,,as eco-top-1 with the core clock's inputs repaired for 25 ps of earlier data; 628 hold buffers and 1271 nets routed again
 signoff-bg-final,2026-12-20,b95ded1,dte_bank_group,sign-off,71.3,0,16.3,,0,19782,5343.1,full sign-off of the final GDS of the flow at commit 9e505ba: SIGNOFF PASS with 28 checks passed; IR 0.406% VDD; power 60.8 mW
 signoff-top-final,2026-12-20,c00c631,dte_top,sign-off,12.0,0,16.1,,,22105,5803.7,full sign-off of run eco-top-2: 27 checks passed; ir failed (5.25% VDD against 2.5%) and drc failed (four rules in 476 of 2380 windows); power 513.0 mW
+grid-top-1,2026-12-20,c00c631,dte_top,sign-off (partial),4.8,0,17.4,,2,36658,,trial of eco-top-2's flow with the spine's M5-to-M8 stacks at 4 rows and the partition pins' M6-to-M9 stacks at one column with a 0.34 x 0.08 um cut pitch (not committed); --only drc ir grid routing lvs slack clocks: drc failed on V0.M1.AUX.3 alone (2 markers); IR 6.25% VDD; insertion 302.5 ps to partition pins and 502.3 ps to flops (flow)

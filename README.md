@@ -121,7 +121,10 @@ with room (about 10 GB); a link to a cache folder works.
   V6.S.1-2-3 (3,781, V6 cuts of those stacks closer than the deck's 45 nm), and
   V0.M1.AUX.3 (one marker on an OR2x2 cell in the spine, where detailed routing may use M1; the cause is not yet confirmed).
   The stacks need cut arrays whose landing pads stay within 0.64 um and a
-  wider V6 cut pitch.
+  wider V6 cut pitch. A trial with such stacks (run grid-top-1, settings in
+  `runs/top_grid_trial.rst`, not in the flow) cleared those three rules and
+  brought the clock to the partition pins 47 ps earlier, but raised the IR
+  drop to 6.25%; its drc failed on V0.M1.AUX.3 alone (2 markers).
 - The flow's IR estimate (`make ir-top`) gives each partition only its
   SRAMs' power (28 mW), so it reads far below sign-off (1.83% against
   5.25%); it is not a stand-in for sign-off's figure.
