@@ -82,85 +82,60 @@ on it are estimates.
 DFI pin order
 -------------
 
-Every DFI pin, ``clk`` and ``rst_n`` lie on the west edge within the spine's
-height, in one column on M4. Pins are 0.144 um apart (three M4 tracks), so the
-356 pins span 51.1 um of the 55 um spine, and ``clk`` lies at the spine's
-centre line. The p0 pins lie south of ``clk`` and the p1 pins north of it in
-mirror order, so every p1 pin is as far north of ``clk`` as its p0 twin is
-south. Counting outward from ``clk``, each side holds the address from bit 0,
-the chip select, the write-data enable, the write data from bit 0, the
-read-data valid and the read data from bit 0. ``rst_n`` is the southernmost
-pin. Pin *i* counted from the south lies (*i* - 179) x 0.144 um above ``clk``.
+Every DFI pin, ``clk`` and ``rst_n`` lie in one column on M4 on the west edge,
+within the spine's height. Pins are 0.144 um apart (three M4 tracks), so the
+356 pins span 51.12 um of the 55 um spine, and ``clk`` lies on the spine's
+centre line. Pin *i* counted from the south lies (*i* - 179) x 0.144 um above
+``clk``.
 
-.. list-table:: West edge, south to north
-   :header-rows: 1
+The pins are grouped by byte lane. Lane *L* holds bits [8\ *L* + 7 : 8\ *L*]
+of the write data and the read data of both phases, 32 pins in the order
+``dfi_wrdata_p0``, ``dfi_wrdata_p1``, ``dfi_rddata_p0`` and ``dfi_rddata_p1``,
+each from its lowest bit. From south to north the edge holds ``rst_n``, lanes 0
+to 4, the command group and lanes 5 to 9. The command group holds, from south
+to north, ``dfi_address_p0`` from bit 0, ``dfi_cs_p0``, ``dfi_wrdata_en_p0``,
+``dfi_rddata_valid_p0``, ``clk``, ``dfi_rddata_valid_p1``,
+``dfi_wrdata_en_p1``, ``dfi_cs_p1`` and ``dfi_address_p1`` from bit 0.
 
-   * - Pins
-     - Signal
-     - Direction
-     - Offset from ``clk`` (um)
-   * - 1
-     - ``rst_n``
-     - in
-     - -25.632
-   * - 2 to 81
-     - ``dfi_rddata_p0[79]`` down to ``dfi_rddata_p0[0]``
-     - out
-     - -25.488 to -14.112
-   * - 82
-     - ``dfi_rddata_valid_p0``
-     - out
-     - -13.968
-   * - 83 to 162
-     - ``dfi_wrdata_p0[79]`` down to ``dfi_wrdata_p0[0]``
-     - in
-     - -13.824 to -2.448
-   * - 163
-     - ``dfi_wrdata_en_p0``
-     - in
-     - -2.304
-   * - 164
-     - ``dfi_cs_p0``
-     - in
-     - -2.160
-   * - 165 to 178
-     - ``dfi_address_p0[13]`` down to ``dfi_address_p0[0]``
-     - in
-     - -2.016 to -0.144
-   * - 179
-     - ``clk``
-     - in
-     - 0
-   * - 180 to 193
-     - ``dfi_address_p1[0]`` to ``dfi_address_p1[13]``
-     - in
-     - 0.144 to 2.016
-   * - 194
-     - ``dfi_cs_p1``
-     - in
-     - 2.160
-   * - 195
-     - ``dfi_wrdata_en_p1``
-     - in
-     - 2.304
-   * - 196 to 275
-     - ``dfi_wrdata_p1[0]`` to ``dfi_wrdata_p1[79]``
-     - in
-     - 2.448 to 13.824
-   * - 276
-     - ``dfi_rddata_valid_p1``
-     - out
-     - 13.968
-   * - 277 to 356
-     - ``dfi_rddata_p1[0]`` to ``dfi_rddata_p1[79]``
-     - out
-     - 14.112 to 25.488
+The order suits a PHY built from byte-lane slices that abut the west edge. Each
+slice takes its lane's write data and read data of both phases, and these 32
+pins lie together within 4.464 um. You can therefore place each slice opposite
+its own pins, and the slices repeat at a step of 4.608 um with the same wiring.
+Write enable and read valid are one bit per phase and serve every lane, so they
+sit in the command group with ``clk``, the address and the chip selects at the
+centre of the lane order. The PHY distributes them to its slices from there,
+and no lane pin lies more than 25.488 um from ``clk``.
 
 Each 80-bit phase word holds two 40-bit beats, the earlier in bits [39:0], and
-a beat is {ECC[7:0], data[31:0]}. DQ *j* therefore appears at bits *j* and
-40 + *j* of each phase word, and CB *k* at bits 32 + *k* and 72 + *k*. The
-block's pin positions are in its LEF, which is the reference once the layout
-exists.
+a beat is {ECC[7:0], data[31:0]}. Lanes 0 to 3 carry DQ bytes 0 to 3 of the
+earlier beat and lane 4 its CB byte, and lanes 5 to 9 carry the same bytes of
+the later beat. DQ *j* therefore appears at bits *j* and 40 + *j* of each phase
+word, and CB *k* at bits 32 + *k* and 72 + *k*. Note that a slice which serves
+one DQ byte on both beats takes two lanes, *k* and *k* + 5, and these lie on
+either side of the command group, 28.08 um apart.
+
+Every DFI pin has 320 ps outside the block in each direction, the
+specification's budget for a PHY that abuts the west edge. The constraints
+time every DFI input and output against ``clk`` as it arrives at one reference
+register. That register is the block's own ``clk`` register whose clock
+arrival is nearest the mean over all of them, and the partitions and SRAMs are
+not counted. The constraints therefore assume that the PHY's DFI flops are
+clocked at that mean arrival, which the tester's clock tree must provide (see
+Clock insertion below). From that edge, an input must settle at its pin within
+320 ps, which covers the PHY's launch and its wire. An output must reach its
+pin 320 ps before the next edge, which leaves the PHY 320 ps for its wire and
+setup. The minimum delays are 0 ps, so a new input is assumed to reach its pin
+no earlier than the edge, and an output must hold its value at the pin until
+the edge. The setup and hold uncertainties of ``clk`` (27 ps and 8 ps) apply
+on top. Every DFI port is registered next to its pin, and its register has the
+remaining 562 ps of the 909 ps period, less its clock skew to the reference
+register.
+
+``make dfi-pins`` writes the table below from the routed layout of the top.
+The hand-off LEF is written from the same layout and carries the same
+positions.
+
+.. include:: dfi_pins.rst
 
 The backdoor, register-port and test pins lie on the north edge on M7. Their
 order is set by the top's flow and appears in the LEF.

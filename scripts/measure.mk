@@ -26,7 +26,7 @@ FLAT_CORNERS ?= SS FF TT
 INSERTION_CORNERS ?= SS FF TT
 
 .PHONY: measures scan-shift scan-shift-bg scan-shift-top xcheck xcheck-rtl xcheck-synth xcheck-final \
-        flat-timing clock-insertion slvt-share
+        flat-timing clock-insertion slvt-share dfi-pins
 
 # Every check runs, and the target fails if any did
 MEASURES := scan-shift-bg scan-shift-top xcheck-rtl xcheck-synth xcheck-final flat-timing clock-insertion slvt-share
@@ -119,3 +119,10 @@ clock-insertion:
 # SLVT share of each level and of the whole design
 slvt-share:
 	python3 scripts/slvt_share.py --partition $(MEASURE_BG_NETLIST) --top $(MEASURE_TOP_NETLIST)
+
+# DFI pin table of the integration notes, from the routed top
+# The DEF is read as it stands and is no prerequisite, because the table must never start a layout run.
+DFI_PINS_DEF ?= $(BUILD)/dte_top/6_final.def
+
+dfi-pins:
+	python3 scripts/dfi_pins.py $(DFI_PINS_DEF) --out doc/dfi_pins.rst
