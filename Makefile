@@ -57,7 +57,7 @@ BG_SYNCHRONISERS ?= none
 TOP_SYNCHRONISERS ?= u_reset.u_sync.* u_reg_reset.* u_bridge.u_request_sync.* u_bridge.u_done_sync.*
 
 # Layout stages that the flows provide, to GDS and the partition's views
-SIGNOFF_LAYOUTS ?= finish-bg views-bg finish-top ir-top views-top
+SIGNOFF_LAYOUTS ?= finish-bg views-bg finish-top views-top
 
 all: designs synth-bg synth-top $(SIGNOFF_LAYOUTS)
 
@@ -149,11 +149,13 @@ ci:
 	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
 
 # Full sign-off of every level, partition first
-# It fails until both levels have a routed layout. Both levels run, and the
-# target fails if either does.
+# The top's IR estimate draws the partition's power from the partition's run,
+# so it comes between the two. Every step runs, and the target fails if any
+# does.
 signoff: designs synth-bg synth-top $(SIGNOFF_LAYOUTS)
 	@status=0; \
 	signoff run signoff/dte_bank_group.toml -j $(THREADS) || status=1; \
+	$(MAKE) ir-top || status=1; \
 	signoff run signoff/dte_top.toml -j $(THREADS) || status=1; \
 	exit $$status
 

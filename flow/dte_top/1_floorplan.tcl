@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/../common/checks.tcl
 source $flow_dir/../common/scan.tcl
+source $flow_dir/grid.tcl
 set results $::env(RESULTS_DIR)
 file mkdir $results/reports
 
@@ -100,9 +101,10 @@ set x_grid $site_width
 while {abs($x_grid / $pin_pitch - round($x_grid / $pin_pitch)) > 1e-6} {
     set x_grid [expr {$x_grid + $site_width}]
 }
+set column_pitch [snap_up [expr {$partition_width + $channel_width}] $x_grid]
 set column_x {}
 for {set column 0} {$column < $columns} {incr column} {
-    lappend column_x [snap_down [expr {$end_margin + $column * ($partition_width + $channel_width)}] $x_grid]
+    lappend column_x [expr {[snap_down $end_margin $x_grid] + $column * $column_pitch}]
 }
 set die_width [snap_up [expr {[lindex $column_x end] + $partition_width + $end_margin}] $site_width]
 set aspect [expr {$die_width / $die_height}]
@@ -156,23 +158,43 @@ if {$placed != 2 * $columns} {
 }
 check_macros
 
-# Place the DFI pins on the west edge around clk at the spine's centre
-# Each phase runs outwards from clk, p1 to the north and p0 to the south, in
-# the order command, write enable, write data, read valid, read data. rst_n
-# follows p0.
+# Place the DFI pins on the west edge, grouped by byte lane for the PHY's slices
+# A phase word holds two beats of 40 bits, so byte lane k takes bits 8k to
+# 8k+7 of each beat, of the write and read data of both phases. South to
+# north: rst_n, lanes 0 and 1, the command group around clk, lanes 2 to 4.
+# The column is centred on the spine, which puts clk 4.5 um south of it.
 set spine_centre [expr {($spine_bottom + $spine_top) / 2.0}]
 set west_pitch [expr {$west_pin_tracks * double([[$tech findLayer $west_pin_layer] getPitch]) / $dbu}]
-set phase0 {}
-set phase1 {}
-foreach port {dfi_address dfi_cs dfi_wrdata_en dfi_wrdata dfi_rddata_valid dfi_rddata} {
-    lappend phase0 {*}[port_bits ${port}_p0]
-    lappend phase1 {*}[port_bits ${port}_p1]
+set lane_width 8
+set beat_width [expr {[llength [port_bits dfi_wrdata_p0]] / 2}]
+set lanes [expr {$beat_width / $lane_width}]
+set lane_pins {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set pins {}
+    foreach port {dfi_wrdata_p0 dfi_wrdata_p1 dfi_rddata_p0 dfi_rddata_p1} {
+        set bits [port_bits $port]
+        foreach beat {0 1} {
+            set low [expr {$beat * $beat_width + $lane * $lane_width}]
+            lappend pins {*}[lrange $bits $low [expr {$low + $lane_width - 1}]]
+        }
+    }
+    lappend lane_pins $pins
 }
-place_pin -pin_name clk -layer $west_pin_layer -location [list 0 $spine_centre] -force_to_die_boundary
-place_pin_row $phase1 $west_pin_layer 0 [expr {$spine_centre + $west_pitch}] 0 $west_pitch
-place_pin_row [concat $phase0 rst_n] $west_pin_layer 0 [expr {$spine_centre - $west_pitch}] 0 -$west_pitch
-set west_top [expr {$spine_centre + [llength $phase1] * $west_pitch}]
-set west_bottom [expr {$spine_centre - ([llength $phase0] + 1) * $west_pitch}]
+set command_south [concat [port_bits dfi_address_p0] dfi_cs_p0 dfi_wrdata_en_p0 dfi_rddata_valid_p0]
+set command_north [list dfi_rddata_valid_p1 dfi_wrdata_en_p1 dfi_cs_p1 {*}[port_bits dfi_address_p1]]
+set south_lanes [expr {$lanes / 2}]
+set west [list rst_n]
+foreach pins [lrange $lane_pins 0 [expr {$south_lanes - 1}]] {
+    lappend west {*}$pins
+}
+lappend west {*}$command_south clk {*}$command_north
+foreach pins [lrange $lane_pins $south_lanes end] {
+    lappend west {*}$pins
+}
+set west_bottom [snap_down [expr {$spine_centre - ([llength $west] - 1) * $west_pitch / 2.0}] $west_pitch]
+set west_top [expr {$west_bottom + ([llength $west] - 1) * $west_pitch}]
+set clk_y [expr {$west_bottom + [lsearch -exact $west clk] * $west_pitch}]
+place_pin_row $west $west_pin_layer 0 $west_bottom 0 $west_pitch
 if {$west_top > $spine_top || $west_bottom < $spine_bottom} {
     error "west pins span $west_bottom to $west_top um, outside the spine"
 }
@@ -212,111 +234,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the grid: rails and M5 straps in the spine, M8 and M9 over the die
-define_pdn_grid -name top -voltage_domains CORE
-foreach layer_name $rail_layers {
-    add_pdn_stripe -grid top -layer $layer_name -width $rail_width -followpins
-}
-add_pdn_stripe -grid top -layer $spine_strap_layer -width $spine_strap_width \
-    -pitch $spine_strap_pitch -offset [expr {$spine_strap_pitch / 4}]
-
-# Centre the spine between two M8 straps, so that the clock trunk runs on M6
-# clear of the strap vias. With a strap on its line the trunk dropped to M4
-# for part of its length and reached the partitions 30 ps later.
-set m8_pitch [dict get $power_strap_pitches M8]
-set m9_pitch [dict get $power_strap_pitches M9]
-set m8_offset [expr {fmod($spine_centre + $m8_pitch / 4 - $core_margin, $m8_pitch / 2)}]
-add_pdn_stripe -grid top -layer M8 -width $power_strap_width -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $power_strap_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] -extend_to_boundary
-add_pdn_connect -grid top -layers [lrange $rail_layers 0 1]
-add_pdn_connect -grid top -layers [list [lindex $rail_layers end] $spine_strap_layer]
-
-# Space the cuts of every via that reaches M7 or above, because the grid's
-# default arrays there break the kit's cut spacing
-add_pdn_connect -grid top -layers [list $spine_strap_layer [lindex $power_layers 0]] -cut_pitch $upper_cut_pitch
-add_pdn_connect -grid top -layers $power_layers -cut_pitch $upper_cut_pitch
-
-# Join the partitions' M6 pins to M9
-define_pdn_grid -name partitions -macro -cells $partition_master -halo $partition_halo -voltage_domains CORE
-add_pdn_connect -grid partitions -layers [list M6 [lindex $power_layers 1]] -cut_pitch $upper_cut_pitch
-pdngen
-
-# Find the M8 to M9 via of two full-width straps, which pdngen has made
-set strap_dbu [expr {round($power_strap_width * $dbu)}]
-set strap_via {}
-foreach via [$block getVias] {
-    set box [$via getBBox]
-    if {[[$via getBottomLayer] getName] eq "M8" && [[$via getTopLayer] getName] eq "M9"
-            && [$box getDX] == $strap_dbu && [$box getDY] == $strap_dbu} {
-        set strap_via $via
-        break
-    }
-}
-if {$strap_via eq {}} {
-    error "no M8 to M9 via of $power_strap_width um straps in the grid"
-}
-
-# Lay M8 straps over each partition, midway between its M6 pins
-# pdngen leaves M8 out over a partition, and its grid makes no M6 to M9
-# stacks once M8 straps of its own are there, so these are drawn here.
-# Without them a bump's current reached the M9 straps beside its own only
-# through the partitions' thin M6 pins. Every second gap gets a strap, the
-# nets alternating, which gives each net the M8 pitch.
-set m8_layer [$tech findLayer M8]
-set pin_centres {}
-foreach mterm [$partition getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-        continue
-    }
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] eq "M6"} {
-                lappend pin_centres [expr {([$box yMin] + [$box yMax]) / 2}]
-            }
-        }
-    }
-}
-set gap_step [expr {round($m8_pitch * $dbu / 4)}]
-set m9_straps {}
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9" && [$wire getDX] == $strap_dbu} {
-                lappend m9_straps [list $net_name [$wire xMin] [$wire xMax]]
-            }
-        }
-    }
-}
-set m8_straps 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_master} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-        set centres [lsort -integer [lmap c $pin_centres {expr {[$box yMax] - $c}}]]
-    } else {
-        set centres [lsort -integer [lmap c $pin_centres {expr {[$box yMin] + $c}}]]
-    }
-    for {set index 0} {$index < [llength $centres] - 1} {incr index 2} {
-        set net_name [expr {$index % 4 == 0 ? "VDD" : "VSS"}]
-        set middle [expr {([lindex $centres $index] + [lindex $centres $index+1]) / 2}]
-        if {abs([lindex $centres $index+1] - [lindex $centres $index] - $gap_step) > 1} {
-            error "M6 pins of $partition_master are not [expr {$m8_pitch / 4}] um apart"
-        }
-        set swire [lindex [[$block findNet $net_name] getSWires] 0]
-        set low [expr {$middle - $strap_dbu / 2}]
-        odb::dbSBox_create $swire $m8_layer [$box xMin] $low [$box xMax] [expr {$low + $strap_dbu}] STRIPE
-        foreach strap $m9_straps {
-            lassign $strap strap_net left right
-            if {$strap_net eq $net_name && $left >= [$box xMin] && $right <= [$box xMax]} {
-                odb::dbSBox_create $swire $strap_via [expr {($left + $right) / 2}] $middle STRIPE
-            }
-        }
-        incr m8_straps
-    }
-}
-puts "M8 straps over the partitions: $m8_straps"
+# Build the grid
+build_power_grid $clk_y
 
 # Check supplies and grid
 check_supply_pins
@@ -330,7 +249,7 @@ set stream [open $results/reports/1_floorplan.rpt w]
 puts $stream [format "die_um          %.3f x %.3f" $die_width $die_height]
 puts $stream [format "aspect          %.3f" $aspect]
 puts $stream [format "spine_um        %.3f to %.3f" $spine_bottom $spine_top]
-puts $stream [format "columns_um      %s" $column_x]
+puts $stream [format "columns_um      %s" [lmap x $column_x {format %.3f $x}]]
 puts $stream [format "rows_y_um       %.3f %.3f" $upper_y $lower_y]
 close $stream
 report_design_area

@@ -151,7 +151,7 @@ puts "ECO: $changed_cells cells new, moved or resized; [dict size $touched] nets
 
 # Route the touched nets
 global_route -end_incremental -guide_file $results/route_eco.guide
-detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -verbose 1
 set violations 0
 if {[file exists $reports/5_eco_drc.rpt]} {

@@ -34,7 +34,9 @@ report_stage 5_2_grt_repaired $reports
 write_db $results/5_1_grt.odb
 
 # Route in detail and count what the router leaves
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+# Keep signal wires off M1, where a patch beside a pin widens the M1 over the
+# pin's V0 and breaks V0.M1.AUX.3
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -verbose 1
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {

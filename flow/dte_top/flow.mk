@@ -18,7 +18,7 @@ PARTITION_GDS ?= $(BUILD)/dte_bank_group/6_final.gds
 PARTITION_VIEWS ?= $(PARTITION_ABSTRACT)
 PARTITION_VIEW_LIBS = $(foreach corner,ss ff tt,$(PARTITION_VIEWS)/dte_bank_group_$(corner).lib)
 TOP_CORNERS := SS FF TT
-TOP_COMMON := $(TOP_FLOW)/settings.tcl flow/common/checks.tcl flow/common/scan.tcl tools/tools.mk
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/grid.tcl flow/common/checks.tcl flow/common/scan.tcl tools/tools.mk
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) \
 	TOP_SDC=$(TOP_SDC) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) \
@@ -137,10 +137,21 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(PARTITION_GDS) $(TOP_FLOW)/stre
 	@mv $@.part $@
 	@tail -n 1 $(TOP_OUT)/logs/6_final_gds.log
 
-# Static IR drop with the bumps as sources, which also go to sign-off
-$(TOP_OUT)/reports/6_final_ir.rpt: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/ir.tcl $(TOP_FLOW)/power_sources.toml $(TOP_BACKEND)
+# Static IR drop with the bumps as sources, which also go to sign-off, and
+# each partition drawing the power of its own sign-off run
+PARTITION_SIGNOFF_REPORT ?= $(BUILD)/signoff/dte_bank_group/report.json
+
+$(PARTITION_SIGNOFF_REPORT):
+	@echo "No sign-off report of dte_bank_group at $@: run its sign-off first"; exit 1
+
+$(TOP_OUT)/reports/6_final_ir.rpt: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_FLOW)/ir.tcl \
+		$(TOP_FLOW)/power_sources.toml $(TOP_BACKEND) $(PARTITION_SIGNOFF_REPORT)
 	@echo "IR drop of dte_top"
-	$(TOP_ENV) $(PNR_RUN) -log $(TOP_OUT)/logs/6_final_ir.log $(TOP_FLOW)/ir.tcl || { cat $@; mv $@ $(TOP_OUT)/reports/6_final_ir_failed.rpt; exit 1; }
+	@mkdir -p $(TOP_OUT)/reports
+	power=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
+	  $(PARTITION_SIGNOFF_REPORT)) || { echo "no power_mw in $(PARTITION_SIGNOFF_REPORT)"; exit 1; }; \
+	$(TOP_ENV) PARTITION_POWER_MW=$$power $(PNR_RUN) -log $(TOP_OUT)/logs/6_final_ir.log $(TOP_FLOW)/ir.tcl \
+	  || { cat $@; mv $@ $(TOP_OUT)/reports/6_final_ir_failed.rpt; exit 1; }
 	@cat $@
 
 # Hand-off views of the routed top: abstract, netlist, constraints, and a

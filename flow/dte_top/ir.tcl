@@ -7,18 +7,50 @@ source $flow_dir/timing.tcl
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 
+# Keep each partition's supply pins on their top layer alone, since sign-off
+# feeds a block over those and draws its current at each pin's middle
+set partition_lef $results/ir_partition.lef
+set source_stream [open $::env(PARTITION_LEF)]
+set lef_stream [open $partition_lef w]
+set supply_pin 0
+set keep 1
+while {[gets $source_stream line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
+        set supply_pin [expr {$pin_name in {VDD VSS}}]
+        set keep 1
+    } elseif {$supply_pin && [regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
+        set keep [expr {$layer_name eq $partition_pin_layer}]
+    } elseif {$supply_pin && [regexp {^\s*END\s} $line]} {
+        set keep 1
+    }
+    if {$keep || ![regexp {^\s*(RECT|POLYGON)} $line]} {
+        puts $lef_stream $line
+    }
+}
+close $source_stream
+close $lef_stream
+set ::env(PARTITION_LEF) $partition_lef
+
 # Read the final design and its wires
-read_top_design $results/6_final.odb 1
+read_top_design $results/6_final.def 1
 read_spef -corner slow $results/6_final_slow.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Give M8 and M9 the resistance of the extraction rules, which the platform's estimates leave at zero
+# Give every layer and cut its sheet or cut resistance in ohms, which the
+# solver reads from the technology, M8 and M9 at M7's sheet resistance
+set tech [ord::get_db_tech]
+dict for {layer_name ohms} $ir_layer_ohms {
+    [$tech findLayer $layer_name] setResistance $ohms
+}
 set_layer_rc -layer M8 -resistance $ir_m8_resistance -capacitance 0.0
 set_layer_rc -layer M9 -resistance $ir_m9_resistance -capacitance 0.0
 
-# Count every SRAM as active, four of each size in a partition
-set partition_power [expr {4 * ($sram_128_power + $sram_32_power)}]
+# Draw each partition's power from its own sign-off report
+if {![info exists ::env(PARTITION_POWER_MW)] || ![string is double -strict $::env(PARTITION_POWER_MW)]} {
+    error "PARTITION_POWER_MW is not set to the partition's power in mW"
+}
+set partition_power [expr {$::env(PARTITION_POWER_MW) / 1000.0}]
 foreach inst [get_cells -filter "ref_name == $partition_master"] {
     set_pdnsim_inst_power -inst [get_full_name $inst] -power $partition_power -corner slow
 }
@@ -47,6 +79,7 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set half_pad [expr {$bump_pad / 2.0}]
+set pads {}
 set toml [open $results/power_sources.toml w]
 puts $toml "# Bump feed points of dte_top\n\n\[power\]"
 foreach {net offset volts} [list VDD 0.0 $ir_supply VSS [expr {$bump_pitch / 2.0}] 0.0] {
@@ -74,6 +107,7 @@ foreach {net offset volts} [list VDD 0.0 $ir_supply VSS [expr {$bump_pitch / 2.0
             for {set along [expr {$y - $half_pad}]} {$along <= $y + $half_pad + 1e-6} {set along [expr {$along + $bump_feed_step}]} {
                 lappend points [format {["M9", %.3f, %.3f]} $bump_x $along]
             }
+            dict lappend pads $net [list $bump_x $y]
             incr bumps
         }
     }
@@ -102,12 +136,46 @@ if {![file exists $committed_file]} {
 }
 close $built
 
+# Feed each rail at its bumps alone: the net's pins become plain wires, and
+# one pin of the net takes a box for each pad, as wide as the strap under it
+# and as long as the pad
+set m9 [$tech findLayer M9]
+set strap_half [expr {round($power_strap_width * $dbu / 2)}]
+set pad_half [expr {round($bump_pad * $dbu / 2)}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set ports [$net getBTerms]
+    foreach port $ports {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+            }
+            odb::dbBPin_destroy $pin
+        }
+    }
+    set port [lindex $ports 0]
+    if {$port eq {}} {
+        set port [odb::dbBTerm_create $net ${net_name}_bumps]
+    }
+    set pin [odb::dbBPin_create $port]
+    foreach pad [dict get $pads $net_name] {
+        lassign $pad x y
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        odb::dbBox_create $pin $m9 [expr {$x - $strap_half}] [expr {$y - $pad_half}] [expr {$x + $strap_half}] [expr {$y + $pad_half}]
+    }
+    $pin setPlacementStatus FIRM
+}
+
 # Solve each rail at the supply of the typical corner
+set_pdnsim_net_voltage -net VDD -voltage $ir_supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 set stream [open $reports/6_final_ir.rpt w]
 puts $stream [format "bumps every %.0f um per rail, pads %.0f um, partitions %.1f mW each" \
     $bump_pitch $bump_pad [expr {$partition_power * 1000}]]
 foreach net {VDD VSS} {
-    with_output_to_variable text {analyze_power_grid -net $net -corner slow -vsrc $results/bumps_$net.csv \
+    with_output_to_variable text {analyze_power_grid -net $net -corner slow \
         -voltage_file $results/ir_$net.csv}
     puts $text
     if {![regexp {Worstcase IR drop\s*:\s*([-0-9.e]+)} $text -> drop]} {

@@ -29,6 +29,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # Floorplan
 set partition_master dte_bank_group
+set partition_pin_layer M6
 set aspect_range {1.8 2.2}
 set columns 4
 set channel_width 10.0
@@ -67,13 +68,28 @@ set spine_strap_layer M5
 set spine_strap_width 0.312
 set spine_strap_pitch 5.4
 set power_layers {M8 M9}
-set power_strap_width 1.6
+set power_strap_width 1.92
 
 # Run M8 at half the M9 pitch, so that every row of the spine lies within
 # about 5 um of an M8 strap of each net. At the M9 pitch its top rows were
 # 23 um away on the M5 straps alone and dropped 35 mV in the estimate.
-set power_strap_pitches {M8 10.8 M9 21.6}
+set power_strap_pitches {M8 10.8 M9 10.908}
 set upper_cut_pitch 0.114
+
+# Keep the spine's M5 to M8 stacks to four rows of cuts, so that their M6 and
+# M7 pads stay under the kit's 0.64 um maximum width
+set spine_cut_pitch 0.114
+set spine_cut_rows 4
+
+# Feed each partition at its pins' middle, where sign-off draws its current:
+# a band of M7 straps there, VDD and VSS in turn, and an M8 strap over every
+# M6 pin. V6 and V7 cuts stand 0.08 um apart along a strap, over the kit's
+# 45 nm spacing.
+set band_layer M7
+set band_width 0.288
+set band_pairs 10
+set band_cut_pitch {spacing 0.072 cuts {0.34 0.08}}
+set pin_strap_width 1.6
 set tap_distance 25
 
 # Scan
@@ -136,6 +152,10 @@ set bump_feed_step 2.0
 set ir_supply 0.70
 set ir_limit_pct 2.5
 set ir_m8_resistance 8.4e-3
+# Sheet resistance of each metal (ohm per square) and of each cut (ohm),
+# from the platform's wire estimates at each layer's minimum width
+set ir_layer_ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463
+    V5 11.8 M6 0.380 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401}
 set ir_m9_resistance 8.9e-3
 set sram_128_power 0.005
 set sram_32_power 0.002

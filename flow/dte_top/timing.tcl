@@ -20,7 +20,11 @@ proc read_top_design {odb {tree_built 0}} {
         read_liberty -corner fast $lib
     }
     read_liberty -corner fast $::env(PARTITION_FAST_LIB)
-    read_db $odb
+    if {[file extension $odb] eq ".def"} {
+        read_def $odb
+    } else {
+        read_db $odb
+    }
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layers $::clock_estimate_layers
     set_dont_use $::dont_use
