@@ -84,35 +84,29 @@ DFI pin order
 
 Every DFI pin, ``clk`` and ``rst_n`` lie in one column on M4 on the west edge,
 within the spine's height. Pins are 0.144 um apart (three M4 tracks), so the
-356 pins span 51.12 um of the 55 um spine, and ``clk`` lies on the spine's
-centre line. Pin *i* counted from the south lies (*i* - 179) x 0.144 um above
-``clk``.
+356 pins span 51.12 um of the 55 um spine. The column is centred on the spine,
+which puts ``clk`` 4.5 um south of the spine's centre line.
 
-The pins are grouped by byte lane. Lane *L* holds bits [8\ *L* + 7 : 8\ *L*]
-of the write data and the read data of both phases, 32 pins in the order
+Each 80-bit phase word holds two 40-bit beats, the earlier in bits [39:0], and
+a beat is {ECC[7:0], data[31:0]}. The pins are grouped by byte lane: lane *k*
+holds bits [8\ *k* + 7 : 8\ *k*] and [40 + 8\ *k* + 7 : 40 + 8\ *k*] of the
+write data and the read data of both phases. Lanes 0 to 3 carry DQ bytes 0 to
+3 and lane 4 the CB byte. A lane's 64 pins run in the order
 ``dfi_wrdata_p0``, ``dfi_wrdata_p1``, ``dfi_rddata_p0`` and ``dfi_rddata_p1``,
-each from its lowest bit. From south to north the edge holds ``rst_n``, lanes 0
-to 4, the command group and lanes 5 to 9. The command group holds, from south
-to north, ``dfi_address_p0`` from bit 0, ``dfi_cs_p0``, ``dfi_wrdata_en_p0``,
+the earlier beat's byte before the later one's, each from its lowest bit. From
+south to north the edge holds ``rst_n``, lanes 0 and 1, the command group and
+lanes 2 to 4. The command group holds, from south to north,
+``dfi_address_p0`` from bit 0, ``dfi_cs_p0``, ``dfi_wrdata_en_p0``,
 ``dfi_rddata_valid_p0``, ``clk``, ``dfi_rddata_valid_p1``,
 ``dfi_wrdata_en_p1``, ``dfi_cs_p1`` and ``dfi_address_p1`` from bit 0.
 
 The order suits a PHY built from byte-lane slices that abut the west edge. Each
-slice takes its lane's write data and read data of both phases, and these 32
-pins lie together within 4.464 um. You can therefore place each slice opposite
-its own pins, and the slices repeat at a step of 4.608 um with the same wiring.
-Write enable and read valid are one bit per phase and serve every lane, so they
-sit in the command group with ``clk``, the address and the chip selects at the
-centre of the lane order. The PHY distributes them to its slices from there,
-and no lane pin lies more than 25.488 um from ``clk``.
-
-Each 80-bit phase word holds two 40-bit beats, the earlier in bits [39:0], and
-a beat is {ECC[7:0], data[31:0]}. Lanes 0 to 3 carry DQ bytes 0 to 3 of the
-earlier beat and lane 4 its CB byte, and lanes 5 to 9 carry the same bytes of
-the later beat. DQ *j* therefore appears at bits *j* and 40 + *j* of each phase
-word, and CB *k* at bits 32 + *k* and 72 + *k*. Note that a slice which serves
-one DQ byte on both beats takes two lanes, *k* and *k* + 5, and these lie on
-either side of the command group, 28.08 um apart.
+slice serves one DQ or CB byte on both beats and both phases, and its 64 pins
+lie together within 9.072 um, so you can place each slice opposite its own
+pins and repeat it at a step of 9.216 um with the same wiring. Write enable and
+read valid are one bit per phase and serve every lane, so they sit in the
+command group with ``clk``, the address and the chip selects between lanes 1
+and 2. The PHY distributes them to its slices from there.
 
 Every DFI pin has 320 ps outside the block in each direction, the
 specification's budget for a PHY that abuts the west edge. The constraints

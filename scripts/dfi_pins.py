@@ -18,6 +18,7 @@ DFI_PORTS = {
 CLOCK_PORTS = ("clk", "rst_n")
 LANE_PORTS = ("dfi_wrdata_p0", "dfi_wrdata_p1", "dfi_rddata_p0", "dfi_rddata_p1")
 LANE_WIDTH = 8
+BEAT_WIDTH = 40
 DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
 BIT_NAME = re.compile(r"^(.*)\[(\d+)\]$")
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
@@ -170,7 +171,7 @@ def read_def(path):
 def group_of(port, bit):
     """Name the row group of a pin: its byte lane, the command group or the reset."""
     if port in LANE_PORTS:
-        return str(bit // LANE_WIDTH)
+        return str(bit % BEAT_WIDTH // LANE_WIDTH)
     if port == "rst_n":
         return "reset"
     if port in DFI_PORTS or port == "clk":
