@@ -552,11 +552,13 @@ The specification limits static IR drop to 3% per rail. The drops of the two
 levels add, so the partition is given 0.5% and the top 2.5% (3.5 mV and
 17.5 mV at the typical corner's 0.7 V).
 
-For IR analysis every SRAM counts as active, at 5 mW per 256x128 and 2 mW per
-256x32. That is 28 mW per partition and 224 mW for the block. Over a
-partition's SRAM row (152 um by 88 um with its halo) it is about 2.1 W/mm2,
-which makes the top's grid, not the partition's, the one at risk (the design
-review, DR-8).
+Each partition draws 60.8 mW in its own sign-off run, 52.7 mW of it in the
+SRAMs, which is 86.9 mA per rail at 0.7 V. Its supply pins are 24 VDD and 25
+VSS straps on M6, 0.288 um wide and 159.9 um long, one net every 5.4 um and
+the two nets 2.7 um apart. Sign-off draws a partition's current at the middle
+of each pin, 3.6 mA a pin, so the top must take it up from there. An M6 pin is
+1.32 ohm/um (0.38 ohm per square), and on the first top grid, whose nearest
+stack lay 9.3 um from the middle, the pin alone dropped about 21 mV.
 
 .. list-table::
    :header-rows: 1
@@ -566,18 +568,50 @@ review, DR-8).
      - Feed
    * - Partition
      - M1 and M2 rails, M5 and M6 straps
-     - over its M5 and M6 straps, which are its supply pins
-   * - Top
-     - M1 and M2 rails in the spine, M5 and M6 straps in the spine, M8 and M9
-       over the whole die, vias down to the partitions' M6 straps
-     - bumps on each rail 50 um apart, each fed over its 16 um pad on the M9
-       straps
+     - over its M6 straps, which are its supply pins
+   * - Top, spine
+     - M1 and M2 rails, M5 straps 0.312 um wide every 5.4 um, M8 straps
+       1.92 um wide every 10.8 um a net, stacks from M5 to M8 of at most
+       four rows of cuts
+     - through M9
+   * - Top, over each partition
+     - a band of ten VDD and VSS pairs of M7 straps (0.288 um, 0.72 um a
+       pair) centred on the pins' middle, one M7 pair every 10.908 um across
+       the rest, and an M8 strap 1.6 um wide over every M6 pin
+     - through M9
+   * - Top, die
+     - M9 straps 1.92 um wide, one net every 10.908 um, set so that every
+       partition's pin middle lies halfway between a VDD and a VSS strap
+     - bumps on each rail 50 um apart, each fed over its 16 um pad on the
+       M9 strap under it
 
-Scaling a comparable ASAP7 grid by power density, feeding each bump over its
-pad gives about 1.7% at the top, and a single point per bump about 3.5%. These
-are estimates from the plan. The top's static IR drop is run as soon as its
-grid exists, and the result goes into ``runs/``.
+The derivation runs from the pin outwards. Every crossing of a band strap
+with a pin of its net holds four V6 cuts (8.2 ohm each, 2.05 ohm together),
+and the M7 strap meets the M8 strap above the same pin through 15 V7 cuts, so
+each crossing is about 2.6 ohm from pin to M8. Ten crossings of one net within
+3.6 um of the middle, with 0.95 ohm of M6 between neighbours, bring the pin's
+share to about 1 ohm, 3.5 mV at 3.6 mA. The M8 strap over the pin carries the
+current 2.7 um to the nearest M9 strap of its net (0.25 ohm/um at 1.6 um),
+and the M9 straps, at 0.21 ohm/um, take it to the bumps. The partition pins
+are 2.7 um apart, so an M8 strap of 1.6 um leaves the 1.0 um spacing that M8
+straps wider than 1 um need. The pairs across the rest of the partition serve
+the same pins where the partition's own grid spreads its current along them.
+The band and the pairs use 13% of the M7 tracks over a partition, and none
+lies under the north pins' span, whose wires cross the upper partitions on M7.
 
+The via arrays keep to the deck: V6 and V7 cuts stand 0.34 um apart across a
+strap and 0.08 um along it (the deck wants 45 nm between cuts), and the
+spine's M5-to-M8 stacks have at most four rows of cuts at a 0.114 um pitch,
+which keeps their M6 and M7 pads under the 0.64 um maximum width.
+
+The flow's estimate (``make ir-top``) solves each rail with the kit's sheet
+and cut resistances, feeds it at the bump pads alone, and gives each
+partition the power of its own sign-off run with its supply pins on M6 only,
+as sign-off does. The router's solver spreads a partition's current over its
+pin nodes, where sign-off draws it at each pin's middle, so the estimate read
+4.30% on the first grid where sign-off read 5.25%. With the band at the
+middle the two models meet; the runs record gives both figures for each
+layout.
 Timing budgets
 --------------
 
