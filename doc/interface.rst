@@ -549,6 +549,42 @@ stays low during the reset and a request is accepted from the third
 either completed in the ``clk`` domain or not performed; no ``reg_ack`` is
 given for it.
 
+Test mode
+---------
+
+``test_mode`` is the scan test input, and you hold it low in functional
+operation. It drives the test enable of every clock gate in the block, at the
+top and in all eight partitions. While it is high, every gate passes every
+``clk`` edge, so each register behind a gate loads its input at every edge
+instead of only when it is written, and the scan chains can shift through it.
+The registers that you can read back then hold these values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Value loaded at every edge while ``test_mode`` is high
+   * - PHY_WR_OFFSET to RAA_REF_DEC (0x004 to 0x011), and T_RCD to FILL_ECC
+       (0x100 to 0x107) in every bank group
+     - the ``reg_wdata`` word of the latest register-port request, read or
+       write, cut to the register's width
+   * - fields 0 to 3 of every window entry below ``WINDOW_DEPTH``, in every
+       bank and bank group
+     - the same word, placed as the field is read (field 0 takes valid and
+       row, field 1 first slot, length and first column, field 2 the lane mask
+       [31:0], field 3 the beat mask and lane mask [39:32]). The mode bits
+       of field 0 are not gated and keep their value.
+   * - MR0 to MR63
+     - bits of the CA inputs, so their values are not defined
+
+The violation log's entries, the read FIFO, the backdoor queue and the banks'
+write and capture registers also load at every edge, so the contents of the
+log and any read or backdoor request queued while ``test_mode`` is high are
+not defined. When ``test_mode`` falls, each register keeps the value that it
+loaded last. Give the core a reset with ``rst_n`` after scan test and before
+any functional use. The gates pass the reset whatever ``test_mode`` is, so the
+reset returns every register to the value given in the register map.
+
 Partition ports
 ---------------
 

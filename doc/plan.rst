@@ -223,6 +223,15 @@ words at edges 16 to 19, two beats a phase. A RD whose two CA cycles fall in
 one DFI cycle has one spare cycle against this case, which the scheduler
 absorbs.
 
+Each partition queues looked-up reads in an 8-entry read FIFO until their
+launch. A read waits there for about 25 cycles at most, at CL 84 with both CA
+cycles in one DFI cycle. The top drops a RD whose burst starts less than 8 nCK
+(4 cycles) after the previous one, so at most 7 reads are ever queued and the
+FIFO never fills. Its full flag, and the rule that a read pushed while full is
+dropped, are kept so that the FIFO is complete on its own and a fault upstream
+loses the newest read instead of overwriting queued ones. No DFI traffic,
+legal or not, can set the flag, so no test reaches it.
+
 The SRAM output is valid only in the cycle after a read, so each bank's capture
 register loads in exactly that cycle. The live path then runs through the bank
 mux and the error-injection XOR. A backdoor read granted beside a live read of
@@ -399,10 +408,14 @@ ends on the first stage of a synchronizer.
 Clock gates are instances of the project's wrapper around
 ``ICGx1_ASAP7_75t_R``, with the gate's test enable (SE) on ``test_mode`` so
 that gated registers shift in test mode. They gate the window-table entries,
-the configuration registers, the violation log and the MR file. Each gate's
-enable is the write strobe OR the reset. A gate enabled by the write strobe
-alone passes no edge during reset, and its registers would leave reset at X
-(the design review, DR-4).
+the configuration registers, the violation log and the MR file, and each of
+these gates' enable is the write strobe OR the reset. A gate enabled by the
+write strobe alone passes no edge during reset, and its registers would leave
+reset at X (the design review, DR-4). Gates enabled by their strobe alone hold
+the entries of the read FIFO and the backdoor queue and each bank's write and
+capture registers, which have no reset value and are always loaded before they
+are read. The interface specification, section Test mode, gives what the
+registers hold while ``test_mode`` is high.
 
 Floorplan
 ---------
