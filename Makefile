@@ -135,6 +135,9 @@ FUNCTION_CHECKS ?= lock,design,bench
 
 SIGNOFF_JOBS ?= 4
 
+# Flags of the full sign-off runs, such as --record to keep their figures in runs/
+SIGNOFF_FLAGS ?=
+
 signoff-function-bg: designs
 	signoff run signoff/dte_bank_group.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_dte_bank_group
 
@@ -154,9 +157,9 @@ ci:
 # does.
 signoff: designs synth-bg synth-top $(SIGNOFF_LAYOUTS)
 	@status=0; \
-	signoff run signoff/dte_bank_group.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dte_bank_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) ir-top || status=1; \
-	signoff run signoff/dte_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 FORCE:
