@@ -41,24 +41,140 @@ instance. The bench now sweeps every MR, every field of every window entry
 of every bank, every partition rule in every bank, every backdoor queue entry
 and every RFM count of all 32 banks.
 
+Survivors of the sweeps
+-----------------------
+
+The run with the sweeps left these survivors.
+
+Top level:
+
+* the read FIFO's full flag;
+* the bank of an OPEN_BANK report of bank 3 in bank group 2 (pending bit
+  37), which shows only when that report is logged while no later class of
+  bank 3 is pending, and the log was always full by then;
+* a clock gate's test enable stuck at 0, which shows only with
+  ``test_mode`` high, whose behaviour the specification did not define;
+* the reset value of a command-assembly register;
+* a write to any window entry of bank 0 in bank group 5 also writing field 2
+  of entry 8, where field 2 was written last to entry 8 and only field 0 was
+  written above the depth.
+
+Partition level (``dut.u_bg0``): the lost flag of bank 2's tRTP (pending bit
+24), a closed-bank RD or WR of bank 0 on command lane 0, the read FIFO's empty
+flag bit 3, bit 5 of the PRE age after a PRE on lane 1, and the hit vector of
+bank 2 loaded by an ACT of another bank, where the sweep's next bank always
+hit the same entry index.
+
+Tests against the survivors
+---------------------------
+
+The bench of commit 93f8328 adds these tests, each written from the interface
+specification and checked against the reference model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Test
+     - Run
+   * - pending bit 37 of group 2
+     - each class of the last-violation batches reads back its eight logged
+       reports, with the bank order turned by class and group so that every
+       group logs every bank, and RW_COLLISION is added as class 10
+     - ``timing``
+   * - test enable of a clock gate
+     - the interface specification now gives what ``test_mode`` does (section
+       Test mode), and a new run holds it high over one register write, reads
+       every configuration register and every window field of every bank for
+       that write's data, then resets the core and reads the reset values
+     - ``test_mode``
+   * - window write reaching entry 8
+     - the window sweep writes all four fields of an entry above the depth in
+       every bank, so a write that also lands in another entry shows in its
+       lookups
+     - ``windows``
+   * - lost flag of pending bit 24
+     - a PREA leaves eight reports of banks 0 to 2 pending, and an ACT, RD and
+       PRE of bank 2 break its tRAS and tRTP again before they are reported
+     - ``cases``
+   * - closed-bank check on lane 0
+     - the tRCD and closed-bank batches take the command lane that the
+       violation sweep does not use for the rule
+     - ``timing``
+   * - hit vector of another bank
+     - the window sweep moves the entry with the bank, so the next bank's ACT
+       hits another entry index before the reads of the open bank
+     - ``windows``
+
+The bench now has 11 runs. ``make bench`` takes 32.2 s for them, against
+20.9 s before, and sign-off's bench check measured 48 s at the top and 54 s
+at the partition, above the 40 s that its note asks for. The ``test_mode`` run
+(5.0 s) and the logged reports of the batches (``timing`` from 1.8 s to
+4.0 s) add most of the time.
+
+Results
+-------
+
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 4`` on the
+bench of commit 93f8328, run h1 (``--out build/h1_mut_top`` and
+``build/h1_mut_bg``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, with the sweeps
+     - All, run h1
+     - Control, with the sweeps
+     - Control, run h1
+     - Time, run h1
+   * - ``dte_top``
+     - 26 of 30
+     - 28 of 30
+     - 19 of 20
+     - 20 of 20
+     - 1,004 s
+   * - ``dte_bank_group``
+     - 26 of 30
+     - 28 of 30
+     - 19 of 20
+     - 20 of 20
+     - 942 s
+
 Survivors left
 --------------
 
 Top level:
 
-* the read FIFO's full flag, which legal traffic cannot reach, since the
-  top drops reads less than 8 nCK apart;
-* one pending bit of bank group 2 in the partition's report order, probably
-  RW_COLLISION, which no run makes the last violation of every bank (a test
-  gap);
-* a clock gate's test enable stuck at 0, which shows only with
-  ``test_mode`` high, whose behaviour the specification does not define;
-* the reset value of a command-assembly register, which a command always
-  loads before it is read;
-* a write of window entry 8 in bank group 5 also reaching another entry
-  (a test gap; the descending field writes should show it and do not).
+* the read FIFO's full flag. The top drops a RD less than 8 nCK after the
+  previous read burst, so at most 7 reads are queued in a partition's 8-entry
+  FIFO and no traffic can set the flag. The specification's section Read
+  pipeline says why the flag is kept.
+* the reset value of a command-assembly register (``long_first``). Every
+  two-cycle command loads it before it is decoded, so its reset value reaches
+  no output.
 
-Partition level: the LOST counter's bit 24, a bank compare in a rule check,
-the read FIFO's empty flag bit 3 (depth 8 never fills), one bit of the PRE age
-counter, and the bank compare of the hit vector stuck at 1. These are listed
-as weaknesses of the bench.
+Partition level:
+
+* bit 3 of the read FIFO's count in its empty flag. The bit is set only at a
+  count of 8, which the FIFO never reaches, for the same reason as the full
+  flag.
+* bit 5 of a bank's PRE age after a PRE on command lane 1. It shows only as a
+  false tRP on an ACT at exactly tRP to 32 nCK over it after a lane-1 PRE, and
+  no run has that ACT. It stays a test gap.
+
+Misses
+------
+
+The first form of the lost-rule case had nine reports, with bank 0's tRAS
+broken too. Its ninth report arrives in the cycle that the log takes its
+eighth entry, so the design holds it and logs it after the first pop, as the
+interface specification says (section Violation log). The reference model has
+no holding register and counts that report as overflow::
+
+  pending rules lost: log holds 8 entries and overflow 2, expected 8 and 3
+  register 0x020 reads 00020001, expected 00030000
+
+The case stays in the bench as the run ``log_hold``, outside the bench's list
+of runs, and fails until the model holds one report per source. The ``cases``
+run has the form with eight reports.
