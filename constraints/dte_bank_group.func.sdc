@@ -25,25 +25,78 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
-# Port budget
-# Every input is launched by a spine register of the top and every output is
-# caught by a column merge register in the spine, both beside this edge. The
-# top's share of such a path is about 70 ps of clock-to-output, up to 100 um
-# of buffered wire across the spine (about 120 ps) and the 100 ps of skew
-# allowed between the two levels, which is 290 ps. Rounded up to 400 ps, it
-# leaves 909 - 27 - 400 = 482 ps inside the partition for the port register
-# beside the pin. The scan ports take the same budget in this mode, which
-# costs nothing and needs no exception.
-set port_budget 400
+# Port budgets
+# Each group's share outside is the top's need from flat timing of the routed
+# top at SS, worst of the eight placements, plus 30 ps. An input needs its
+# latest arrival at the pin after the reference register's clock. An output
+# needs the period, less the setup uncertainty, less the time from that clock
+# to the pin's required time. The 30 ps cover what these terms leave out: the
+# slower slew of the spine's repeaters at an input pin together with the top's
+# clock variation past the common path (up to 21 ps), and the 5 ps between the
+# layout's and sign-off's extraction. The partition keeps the rest of 882 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Partition inputs
-set data_inputs [get_ports -filter "direction == input" {cmd* launch_valid wr_* bd_req_* cfg_* rst_n scan_in*}]
-set_input_delay {*}$outside -max $port_budget $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+# Command lanes
+set command_inputs [get_ports -filter "direction == input" cmd*]
+set_input_delay {*}$outside -max 496 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
 
-# Partition outputs
-set data_outputs [get_ports -filter "direction == output" {rd_* bd_req_ready bd_rsp_* cfg_rdata viol_* scan_out*}]
-set_output_delay {*}$outside -max $port_budget $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+# Read launch
+set launch_input [get_ports launch_valid]
+set_input_delay {*}$outside -max 493 $launch_input
+set_input_delay {*}$outside -min 0 $launch_input
+
+# Write data
+set write_inputs [get_ports -filter "direction == input" wr_*]
+set_input_delay {*}$outside -max 454 $write_inputs
+set_input_delay {*}$outside -min 0 $write_inputs
+
+# Backdoor requests
+set backdoor_inputs [get_ports -filter "direction == input" bd_req_*]
+set_input_delay {*}$outside -max 560 $backdoor_inputs
+set_input_delay {*}$outside -min 0 $backdoor_inputs
+
+# Configuration writes
+set config_inputs [get_ports -filter "direction == input" cfg_*]
+set_input_delay {*}$outside -max 522 $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
+
+# Reset
+set reset_input [get_ports rst_n]
+set_input_delay {*}$outside -max 414 $reset_input
+set_input_delay {*}$outside -min 0 $reset_input
+
+# Read data
+set read_outputs [get_ports -filter "direction == output" rd_*]
+set_output_delay {*}$outside -max 351 $read_outputs
+set_output_delay {*}$outside -min 0 $read_outputs
+
+# Backdoor ready
+set ready_output [get_ports bd_req_ready]
+set_output_delay {*}$outside -max 455 $ready_output
+set_output_delay {*}$outside -min 0 $ready_output
+
+# Backdoor responses
+set response_outputs [get_ports -filter "direction == output" bd_rsp_*]
+set_output_delay {*}$outside -max 665 $response_outputs
+set_output_delay {*}$outside -min 0 $response_outputs
+
+# Configuration reads
+set config_outputs [get_ports -filter "direction == output" cfg_rdata*]
+set_output_delay {*}$outside -max 600 $config_outputs
+set_output_delay {*}$outside -min 0 $config_outputs
+
+# Violations
+set violation_outputs [get_ports -filter "direction == output" viol_*]
+set_output_delay {*}$outside -max 694 $violation_outputs
+set_output_delay {*}$outside -min 0 $violation_outputs
+
+# Scan ports
+# They carry no data in this mode and take their own need the same way.
+set scan_inputs [get_ports -filter "direction == input" scan_in*]
+set_input_delay {*}$outside -max 492 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set scan_outputs [get_ports -filter "direction == output" scan_out*]
+set_output_delay {*}$outside -max 511 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -174,63 +174,130 @@ output.
 Partition port budgets
 ----------------------
 
-The partition is timed on its own against these budgets, counted from the mean
-clock arrival at its port registers, with ``BUFx4_ASAP7_75t_R`` driving every
-input and 5 fF on every output. The top's share of 400 ps covers its launching
-or catching register, the spine's wire and the skew allowed between the levels,
-and leaves the partition 482 ps of the 909 ps period less 27 ps of uncertainty.
-The design specification, section Timing budgets, derives the figure. The
-budgets are revised once from flat timing of the routed top, and the revision
-is recorded in ``runs/``.
+The partition is timed on its own against a budget outside each group of its
+ports, with ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output.
+Every budget counts from the clock at one reference register, the partition's
+register whose clock arrival is nearest the mean over its registers (the SRAMs
+and clock gates are not counted). The timer takes that register's late arrival
+for setup. An input must settle at its pin within the budget after that edge,
+and an output must reach its pin the budget before the next edge, less the
+27 ps setup uncertainty. The partition's own paths get the rest of the 882 ps.
+The minimum delays are 0 ps in both directions.
 
-.. list-table::
+The budgets come from flat timing of the routed top at the slow corner
+(``make port-budgets``). For each group and each of the eight placements the
+flat session reads the top's side of the worst path in the budget's own terms.
+For an input that is the latest arrival at the pin less the reference
+register's late clock arrival in that placement. For an output it is 882 ps
+less the time from that clock to the pin's required time, which the top's
+capturing register sets. The budget is the worst need over the placements,
+rounded up to 1 ps, plus a margin of 30 ps for every group.
+
+The margin covers what these terms leave out. An input pin sees the slower
+slew of a spine repeater at the end of its wire instead of the budget's
+``BUFx4_ASAP7_75t_R``, and the partition's capturing register sees the top's
+clock variation past the point it shares with the launching register. Both
+together made the flat slack of an input up to 21 ps worse than the partition's
+own session predicts at the top's need (``launch_valid`` in ``u_bg3``). Sign-off
+extracts the partition afresh and read 5 ps more setup slack at the slow
+corner than the layout's own extraction. Outputs need no more than inputs,
+because the budget's 5 fF load is heavier than the top's repeater beside each
+pin. For the worst output of each group, the partition's own session predicts
+2 to 39 ps less slack than flat timing reads.
+
+.. list-table:: Functional mode, slow corner (ps)
    :header-rows: 1
 
    * - Ports
      - Direction
-     - Top's share
+     - Top's need
+     - Budget outside
+     - Partition's side
      - At the top
-   * - ``cmd0_*``, ``cmd1_*``, ``launch_valid``
+   * - ``cmd0_*``, ``cmd1_*``
      - in
-     - 400 ps
+     - 465.9
+     - 496
+     - 386
      - spine repeater under the column
+   * - ``launch_valid``
+     - in
+     - 462.7
+     - 493
+     - 389
+     - return scheduler
    * - ``wr_valid``, ``wr_drop``, ``wr_data``
      - in
-     - 400 ps
+     - 423.9
+     - 454
+     - 428
      - spine repeater under the column
    * - ``bd_req_valid``, ``bd_req_write``, ``bd_req_bank``, ``bd_req_word``,
        ``bd_req_data``
      - in
-     - 400 ps
+     - 529.7
+     - 560
+     - 322
      - backdoor dispatch
    * - ``cfg_select``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - 400 ps
+     - 491.8
+     - 522
+     - 360
      - configuration master
    * - ``rst_n``
      - in
-     - 400 ps
+     - 384.0
+     - 414
+     - 468
      - last stage of the reset pipeline
    * - ``rd_valid``, ``rd_data``
      - out
-     - 400 ps
+     - 320.6
+     - 351
+     - 531
      - column merge register
-   * - ``bd_req_ready``, ``bd_rsp_valid``, ``bd_rsp_data``
+   * - ``bd_req_ready``
      - out
-     - 400 ps
+     - 424.2
+     - 455
+     - 427
+     - backdoor port
+   * - ``bd_rsp_valid``, ``bd_rsp_data``
+     - out
+     - 634.7
+     - 665
+     - 217
      - backdoor port
    * - ``cfg_rdata``
      - out
-     - 400 ps
+     - 569.6
+     - 600
+     - 282
      - configuration master
    * - ``viol_valid``, ``viol_code``, ``viol_bank``
      - out
-     - 400 ps
+     - 663.3
+     - 694
+     - 188
      - violation log
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 400 ps in functional mode, 2.5 ns of 10 ns in shift mode
+   * - ``scan_in``
+     - in
+     - 461.3
+     - 492
+     - 390
      - the top's scan pins, or the partition's own next chain
+   * - ``scan_out``
+     - out
+     - 480.3
+     - 511
+     - 371
+     - the top's scan pins, or the partition's own next chain
+
+``launch_valid`` comes from the return scheduler and has a group of its own.
+The top leaves ``rd_valid`` and two scan pins of each placement open or tied
+off, so they set no need. The shift mode keeps 2.5 ns each way for every port.
+The revision is recorded in ``runs/`` with the partition's slack against it.
 
 Flat timing
 -----------

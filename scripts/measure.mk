@@ -26,7 +26,7 @@ FLAT_CORNERS ?= SS FF TT
 INSERTION_CORNERS ?= SS FF TT
 
 .PHONY: measures scan-shift scan-shift-bg scan-shift-top xcheck xcheck-rtl xcheck-synth xcheck-final \
-        flat-timing clock-insertion slvt-share dfi-pins
+        flat-timing clock-insertion port-budgets partition-ports slvt-share dfi-pins
 
 # Every check runs, and the target fails if any did
 MEASURES := scan-shift-bg scan-shift-top xcheck-rtl xcheck-synth xcheck-final flat-timing clock-insertion slvt-share
@@ -115,6 +115,57 @@ clock-insertion:
 	  grep -q '^CLOCK INSERTION PASS$$' $$log || status=1; \
 	done; \
 	exit $$status
+
+# Partition port timing on its own, setup and hold by interface group
+# The session runs in the open router's shell, which knows the SRAMs as
+# macros and so picks the budgets' reference register as sign-off does.
+MEASURE_BG_SDC ?= constraints/dte_bank_group.func.sdc
+PORT_GROUPS ?= scripts/flat_timing/port_groups.tcl
+PARTITION_PORT_CORNERS ?= SS FF
+OPENROAD ?= openroad
+MEASURE_PARTITION = FLAT_PLATFORM=$(MEASURE_PLATFORM) FLAT_PARTITION_NETLIST=$(MEASURE_BG_NETLIST) \
+  PARTITION_SDC=$(MEASURE_BG_SDC) PORT_GROUPS=$(PORT_GROUPS) \
+  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+partition-ports:
+	@mkdir -p $(MEASURE_OUT)
+	@status=0; \
+	for corner in $(PARTITION_PORT_CORNERS); do \
+	  log=$(MEASURE_OUT)/partition_ports_$$corner.log; \
+	  spef=$$(echo $(MEASURE_SPEF_NAMES) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+	  FLAT_CORNER=$$corner FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) \
+	    $(MEASURE_PARTITION) scripts/flat_timing/partition_ports.tcl > $$log 2>&1; \
+	  grep -E '^(partition ports|PARTITION)' $$log; \
+	  grep -q '^PARTITION PORTS PASS$$' $$log || status=1; \
+	done; \
+	exit $$status
+
+# Top's share of each partition port group, from flat timing at one corner
+# The partition's own session names the reference register first.
+PORT_BUDGET_CORNER ?= SS
+
+port-budgets:
+	@mkdir -p $(MEASURE_OUT)
+	@corner=$(PORT_BUDGET_CORNER); \
+	spef=$$(echo $(MEASURE_SPEF_NAMES) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+	alone=$(MEASURE_OUT)/partition_ports_$$corner.log; \
+	log=$(MEASURE_OUT)/port_budgets_$$corner.log; \
+	FLAT_CORNER=$$corner FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) \
+	  $(MEASURE_PARTITION) scripts/flat_timing/partition_ports.tcl > $$alone 2>&1; \
+	reference=$$(sed -n 's/^partition ports: reference pin //p' $$alone); \
+	if [ -z "$$reference" ]; then \
+	  grep -E '^(partition ports|PARTITION)' $$alone; \
+	  echo "port budgets: no reference pin from the partition's session in $$alone"; \
+	  echo "PORT BUDGETS FAIL"; \
+	  exit 1; \
+	fi; \
+	FLAT_CORNER=$$corner FLAT_REFERENCE_PIN="$$reference" PARTITION_SDC=$(MEASURE_BG_SDC) PORT_GROUPS=$(PORT_GROUPS) \
+	  FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(MEASURE_TOP_SPEF)) \
+	  FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) \
+	  $(MEASURE_STA) scripts/flat_timing/port_budgets.tcl > $$log 2>&1; \
+	grep -E '^(port budgets|PORT)' $$log; \
+	echo "partition's own session in $$alone"; \
+	grep -q '^PORT BUDGETS PASS$$' $$log
 
 # SLVT share of each level and of the whole design
 slvt-share:

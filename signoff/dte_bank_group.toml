@@ -16,12 +16,103 @@ sdc = ["constraints/dte_bank_group.func.sdc"]
 name = "shift"
 sdc = ["constraints/dte_bank_group.shift.sdc"]
 
-# Port budgets, derived from the top's in the functional constraints
+# Port budgets of the functional mode, one entry per interface group as in the
+# constraints, from flat timing of the routed top
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cmd*"
+modes = ["func"]
+input_ns = [0.0, 0.496]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "launch_valid"
+modes = ["func"]
+input_ns = [0.0, 0.493]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_ns = [0.0, 0.454]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# bd_req_ready and cfg_rdata share a prefix with inputs, so they come first
+[[timing.port]]
+name = "bd_req_ready"
+modes = ["func"]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bd_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_rdata"
+modes = ["func"]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.522]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.414]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+output_ns = [0.0, 0.351]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bd_rsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.665]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "viol_*"
+modes = ["func"]
+output_ns = [0.0, 0.694]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.492]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.511]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
