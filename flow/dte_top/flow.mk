@@ -25,7 +25,7 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(TOP_OUT) TOP_NETLIST=$(TOP_NETL
 	PARTITION_FAST_LIB=$(PARTITION_FAST_LIB)
 TOP_BACKEND := $(TOP_COMMON) $(TOP_FLOW)/timing.tcl
 
-.PHONY: floorplan-top place-top cts-top route-top eco-top finish-top gds-top ir-top views-top check-floorplan top-stamp-always
+.PHONY: floorplan-top place-top cts-top route-top eco-top finish-top gds-top ir-top views-top picture-top check-floorplan top-stamp-always
 
 floorplan-top: $(TOP_OUT)/1_floorplan.odb
 place-top: $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.png
@@ -168,6 +168,14 @@ $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb $(TOP_FLOW)/picture.tcl
 	@echo "Picture of dte_top"
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF=$(TOP_OUT)/3_place.def PICTURE=$@ \
 		openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/logs/3_place_picture.log 2>&1
+
+# Draw the routed layout the same way
+picture-top: $(TOP_OUT)/6_final.png
+
+$(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.def $(TOP_FLOW)/picture.tcl
+	@echo "Picture of the routed dte_top"
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF=$(TOP_OUT)/6_final.def PICTURE=$@ \
+		openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/logs/6_final_picture.log 2>&1
 
 # Hold both levels' placed designs and settings to the floorplan and scan targets
 BG_OUT ?= $(BUILD)/dte_bank_group
