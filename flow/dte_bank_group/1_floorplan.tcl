@@ -56,6 +56,13 @@ set margin_term [expr {2 * $core_margin * ($target_aspect - 1)}]
 set core_height [expr {(sqrt($margin_term ** 2 + 4 * $target_aspect * $core_area) - $margin_term) / (2 * $target_aspect)}]
 set core_width [expr {max($core_area / $core_height, $row_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die frozen_width frozen_height
+  set core_width [expr {$frozen_width - 2 * $core_margin}]
+  if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 || $core_width < $row_width} {
+    error [format "frozen die width %.3f um leaves a core off the site grid or narrower than the SRAM row" $frozen_width]
+  }
+}
 
 # Widen the channels to fill the core, so that the SRAM row ends flush with
 # both core edges, where a narrow strip of rows would get no taps.
@@ -64,6 +71,12 @@ set gap_sites [expr {int(ceil($macro_gap / $site_width))}]
 set channel_sites [expr {($core_sites - $macro_sites - ($bank_count - 1) * $gap_sites) / $bank_count}]
 set channel_width [expr {$channel_sites * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+if {[llength $frozen_die] == 2} {
+  set core_height [expr {$frozen_height - 2 * $core_margin}]
+  if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error [format "frozen die height %.3f um leaves a core off the row grid" $frozen_height]
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set aspect [expr {$die_width / $die_height}]
