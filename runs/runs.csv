@@ -17,3 +17,8 @@ eco-top-2,2026-12-20,c00c631,dte_top,ECO,27.2,0,14.8,,0,37528,,as eco-top-1 with
 signoff-bg-final,2026-12-20,b95ded1,dte_bank_group,sign-off,71.3,0,16.3,,0,19782,5343.1,full sign-off of the final GDS of the flow at commit 9e505ba: SIGNOFF PASS with 28 checks passed; IR 0.406% VDD; power 60.8 mW
 signoff-top-final,2026-12-20,c00c631,dte_top,sign-off,12.0,0,16.1,,,22105,5803.7,full sign-off of run eco-top-2: 27 checks passed; ir failed (5.25% VDD against 2.5%) and drc failed (four rules in 476 of 2380 windows); power 513.0 mW
 grid-top-1,2026-12-20,c00c631,dte_top,sign-off (partial),4.8,0,17.4,,2,36658,,trial of eco-top-2's flow with the spine's M5-to-M8 stacks at 4 rows and the partition pins' M6-to-M9 stacks at one column with a 0.34 x 0.08 um cut pitch (not committed); --only drc ir grid routing lvs slack clocks: drc failed on V0.M1.AUX.3 alone (2 markers); IR 6.25% VDD; insertion 302.5 ps to partition pins and 502.3 ps to flops (flow)
+grid-top-2,2026-12-21,f6ed616,dte_top,detailed route,44.6,0,18.0,0,0,36047,,grid fed at the partitions' pin middle (band of ten M7 pairs; M8 over every M6 pin; M9 halfway around the middle) with DFI pins in ten 8-bit lanes (not committed); IR estimate 1.74% VDD; clock at the partition pins 260.4 to 274.1 ps and the top's flops 478.6 ps (SS; flow)
+grid-top-3,2026-12-21,f6ed616,dte_top,detailed route,22.3,0,18.7,0,0,37338,,as grid-top-2 with the DFI pins in five byte lanes of both beats; IR estimate 1.73% VDD and 1.60% VSS; clock at the partition pins 273.3 to 286.7 ps and the top's flops 475.7 ps (SS; flow); flat insertion 486.1 ps SS and skew 57.7 ps
+signoff-top-grid,2026-12-21,f6ed616,dte_top,sign-off,,,,,,22105,,full run of grid-top-3: ir 1.84% VDD and 1.55% VSS (passes; failed only on its stale pending row); slack clocks routing lvs power placement passed; bench coverage gatesim read a testbench being edited and stand for nothing
+route-bg-3,2026-12-21,d8c81d9,dte_bank_group,detailed route,36.8,0,15.8,0,0,34612,5329.7,partition rebuilt against the revised port budgets; synthesis's cell area fell and the derived die became 163.944 um wide; off the top's column and M9 pitch so the top's floorplan stopped
+route-bg-4,2026-12-21,48827ba,dte_bank_group,detailed route,26.5,0,14.5,0,0,,,as route-bg-3 with the die held to the outline frozen with the RTL (164.214 x 134.46 um)
