@@ -242,9 +242,24 @@ The group's budget is set by ``bd_rsp_valid``, whose top side is the longest,
 while the partition's slowest response bit is a data bit whose output inverter
 (``INVx1``) drives the budget's 5 fF. Flat timing of the same path reads
 135.0 ps, so the layout works in the design. The partition's next build is
-timed against the new budgets and has to close this group. The miss stands
-in the pending list until then. Hold is unchanged, since the minimum delays
-did not change.
+timed against the new budgets and has to close this group. Hold is
+unchanged, since the minimum delays did not change.
+
+Partition rebuilt against the new budgets
+-----------------------------------------
+
+The partition's flow was run again on the new constraints (runs route-bg-3
+and route-bg-4 in ``runs.csv``). Synthesis reads the same constraints, and
+with the tighter output budgets it gave a netlist of less cell area, so the
+floorplan, which derived the die from the cell area, made the die 163.944 um
+wide (route-bg-3, SS setup +36.8 ps on ``bd_rsp_data[23]``, FF hold
++15.8 ps). That moved the partition off the top's column pitch and M9 half
+pitch, and the top's floorplan stopped with "partitions are not on the M9
+half pitch". The partition's floorplan now holds the die to the outline
+frozen with the RTL, 164.214 x 134.46 um (route-bg-4): SS setup +26.5 ps and
+FF hold +14.5 ps in the flow, every group met. The row in the pending list
+was removed with it. The partition's sign-off on these budgets is the closing
+run's.
 
 What was not run
 ----------------
@@ -253,7 +268,6 @@ What was not run
   configuration.
 - Flat timing at FF and TT for the needs. Setup at SS sets the budgets, and
   hold budgets were not revised.
-- A rebuild of the partition against the new budgets.
 
 A trial of the flat step with a groups file that names ``reset_n``, which
 matches no port, ended as a check that can't run must::

@@ -20,9 +20,11 @@ MEASURE_TOP_SPEF ?= $(BUILD)/dte_top/views/dte_top_CORNER.spef
 # Parasitics file of each timing corner, from each level's hand-off views
 MEASURE_SPEF_NAMES ?= SS:ss FF:ff TT:tt
 MEASURE_SDC ?= constraints/dte_top.func.sdc
+MEASURE_SHIFT_SDC ?= constraints/dte_top.shift.sdc
 MEASURE_SRAM_MODELS := sim/models/fakeram_256x128.v sim/models/fakeram7_256x32.v
 
 FLAT_CORNERS ?= SS FF TT
+FLAT_MODES ?= func shift
 INSERTION_CORNERS ?= SS FF TT
 
 .PHONY: measures scan-shift scan-shift-bg scan-shift-top xcheck xcheck-rtl xcheck-synth xcheck-final \
@@ -84,21 +86,26 @@ xcheck-final:
 
 # Flat timing and clock insertion, one session a corner
 MEASURE_STA = FLAT_PLATFORM=$(MEASURE_PLATFORM) FLAT_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
-  FLAT_PARTITION_NETLIST=$(MEASURE_BG_NETLIST) FLAT_SDC=$(MEASURE_SDC) FLAT_PARASITICS=$(MEASURE_PARASITICS) \
+  FLAT_PARTITION_NETLIST=$(MEASURE_BG_NETLIST) FLAT_PARASITICS=$(MEASURE_PARASITICS) \
   sta -no_init -no_splash -threads $(THREADS) -exit
 
 flat-timing:
 	@mkdir -p $(MEASURE_OUT)
 	@status=0; \
-	for corner in $(FLAT_CORNERS); do \
-	  log=$(MEASURE_OUT)/flat_timing_$$corner.log; \
-	  spef=$$(echo $(MEASURE_SPEF_NAMES) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
-	  FLAT_CORNER=$$corner FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(MEASURE_TOP_SPEF)) \
-	    FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) \
-	    $(MEASURE_STA) scripts/flat_timing/flat_timing.tcl > $$log 2>&1; \
-	  grep -E '^(flat timing|FLAT)' $$log; \
-	  echo "paths across the boundary in $$log"; \
-	  grep -q '^FLAT TIMING PASS$$' $$log || status=1; \
+	for mode in $(FLAT_MODES); do \
+	  case $$mode in func) sdc=$(MEASURE_SDC); suffix=;; shift) sdc=$(MEASURE_SHIFT_SDC); suffix=_shift;; \
+	    *) echo "flat timing: unknown mode $$mode"; exit 1;; esac; \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(MEASURE_OUT)/flat_timing_$$corner$$suffix.log; \
+	    spef=$$(echo $(MEASURE_SPEF_NAMES) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+	    FLAT_CORNER=$$corner FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(MEASURE_TOP_SPEF)) \
+	      FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) FLAT_SDC=$$sdc \
+	      $(MEASURE_STA) scripts/flat_timing/flat_timing.tcl > $$log 2>&1; \
+	    echo "flat timing: mode $$mode"; \
+	    grep -E '^(flat timing|FLAT)' $$log; \
+	    echo "paths across the boundary in $$log"; \
+	    grep -q '^FLAT TIMING PASS$$' $$log || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -110,7 +117,7 @@ clock-insertion:
 	  spef=$$(echo $(MEASURE_SPEF_NAMES) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
 	  FLAT_CORNER=$$corner FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(MEASURE_TOP_SPEF)) \
 	    FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) \
-	    $(MEASURE_STA) scripts/clock_insertion.tcl > $$log 2>&1; \
+	    FLAT_SDC=$(MEASURE_SDC) $(MEASURE_STA) scripts/clock_insertion.tcl > $$log 2>&1; \
 	  grep -E '^(flat timing|clock insertion|CLOCK)' $$log; \
 	  grep -q '^CLOCK INSERTION PASS$$' $$log || status=1; \
 	done; \
@@ -162,7 +169,7 @@ port-budgets:
 	FLAT_CORNER=$$corner FLAT_REFERENCE_PIN="$$reference" PARTITION_SDC=$(MEASURE_BG_SDC) PORT_GROUPS=$(PORT_GROUPS) \
 	  FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(MEASURE_TOP_SPEF)) \
 	  FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) \
-	  $(MEASURE_STA) scripts/flat_timing/port_budgets.tcl > $$log 2>&1; \
+	  FLAT_SDC=$(MEASURE_SDC) $(MEASURE_STA) scripts/flat_timing/port_budgets.tcl > $$log 2>&1; \
 	grep -E '^(port budgets|PORT)' $$log; \
 	echo "partition's own session in $$alone"; \
 	grep -q '^PORT BUDGETS PASS$$' $$log
