@@ -161,35 +161,40 @@ check_macros
 # Place the DFI pins on the west edge, grouped by byte lane for the PHY's slices
 # A phase word holds two beats of 40 bits, so byte lane k takes bits 8k to
 # 8k+7 of each beat, of the write and read data of both phases. South to
-# north: rst_n, lanes 0 and 1, the command group around clk, lanes 2 to 4.
-# The column is centred on the spine, which puts clk 4.5 um south of it.
+# north: rst_n, lanes 0 and 1, the p0 command group, lane 2's write data, clk,
+# lane 2's read data, the p1 command group, lanes 3 and 4. That keeps clk at
+# the centre of the column, within half a pitch.
 set spine_centre [expr {($spine_bottom + $spine_top) / 2.0}]
 set west_pitch [expr {$west_pin_tracks * double([[$tech findLayer $west_pin_layer] getPitch]) / $dbu}]
 set lane_width 8
 set beat_width [expr {[llength [port_bits dfi_wrdata_p0]] / 2}]
 set lanes [expr {$beat_width / $lane_width}]
-set lane_pins {}
+set write_pins {}
+set read_pins {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set pins {}
-    foreach port {dfi_wrdata_p0 dfi_wrdata_p1 dfi_rddata_p0 dfi_rddata_p1} {
-        set bits [port_bits $port]
-        foreach beat {0 1} {
-            set low [expr {$beat * $beat_width + $lane * $lane_width}]
-            lappend pins {*}[lrange $bits $low [expr {$low + $lane_width - 1}]]
+    foreach direction {write read} {
+        set pins {}
+        foreach port [expr {$direction eq "write" ? {dfi_wrdata_p0 dfi_wrdata_p1} : {dfi_rddata_p0 dfi_rddata_p1}}] {
+            set bits [port_bits $port]
+            foreach beat {0 1} {
+                set low [expr {$beat * $beat_width + $lane * $lane_width}]
+                lappend pins {*}[lrange $bits $low [expr {$low + $lane_width - 1}]]
+            }
         }
+        lappend ${direction}_pins $pins
     }
-    lappend lane_pins $pins
 }
+set centre_lane [expr {$lanes / 2}]
 set command_south [concat [port_bits dfi_address_p0] dfi_cs_p0 dfi_wrdata_en_p0 dfi_rddata_valid_p0]
 set command_north [list dfi_rddata_valid_p1 dfi_wrdata_en_p1 dfi_cs_p1 {*}[port_bits dfi_address_p1]]
-set south_lanes [expr {$lanes / 2}]
 set west [list rst_n]
-foreach pins [lrange $lane_pins 0 [expr {$south_lanes - 1}]] {
-    lappend west {*}$pins
+for {set lane 0} {$lane < $centre_lane} {incr lane} {
+    lappend west {*}[lindex $write_pins $lane] {*}[lindex $read_pins $lane]
 }
-lappend west {*}$command_south clk {*}$command_north
-foreach pins [lrange $lane_pins $south_lanes end] {
-    lappend west {*}$pins
+lappend west {*}$command_south {*}[lindex $write_pins $centre_lane] clk
+lappend west {*}[lindex $read_pins $centre_lane] {*}$command_north
+for {set lane [expr {$centre_lane + 1}]} {$lane < $lanes} {incr lane} {
+    lappend west {*}[lindex $write_pins $lane] {*}[lindex $read_pins $lane]
 }
 set west_bottom [snap_down [expr {$spine_centre - ([llength $west] - 1) * $west_pitch / 2.0}] $west_pitch]
 set west_top [expr {$west_bottom + ([llength $west] - 1) * $west_pitch}]
