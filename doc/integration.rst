@@ -84,8 +84,8 @@ DFI pin order
 
 Every DFI pin, ``clk`` and ``rst_n`` lie in one column on M4 on the west edge,
 within the spine's height. Pins are 0.144 um apart (three M4 tracks), so the
-356 pins span 51.12 um of the 55 um spine. The column is centred on the spine,
-which puts ``clk`` 4.5 um south of the spine's centre line.
+356 pins span 51.12 um of the 55 um spine, and ``clk`` lies at the centre of
+the column.
 
 Each 80-bit phase word holds two 40-bit beats, the earlier in bits [39:0], and
 a beat is {ECC[7:0], data[31:0]}. The pins are grouped by byte lane: lane *k*
@@ -93,20 +93,25 @@ holds bits [8\ *k* + 7 : 8\ *k*] and [40 + 8\ *k* + 7 : 40 + 8\ *k*] of the
 write data and the read data of both phases. Lanes 0 to 3 carry DQ bytes 0 to
 3 and lane 4 the CB byte. A lane's 64 pins run in the order
 ``dfi_wrdata_p0``, ``dfi_wrdata_p1``, ``dfi_rddata_p0`` and ``dfi_rddata_p1``,
-the earlier beat's byte before the later one's, each from its lowest bit. From
-south to north the edge holds ``rst_n``, lanes 0 and 1, the command group and
-lanes 2 to 4. The command group holds, from south to north,
-``dfi_address_p0`` from bit 0, ``dfi_cs_p0``, ``dfi_wrdata_en_p0``,
-``dfi_rddata_valid_p0``, ``clk``, ``dfi_rddata_valid_p1``,
-``dfi_wrdata_en_p1``, ``dfi_cs_p1`` and ``dfi_address_p1`` from bit 0.
+the earlier beat's byte before the later one's, each from its lowest bit.
+
+From south to north the edge holds ``rst_n``, lanes 0 and 1, the p0 command
+group, lane 2's write data, ``clk``, lane 2's read data, the p1 command group,
+and lanes 3 and 4. The p0 command group holds ``dfi_address_p0`` from bit 0,
+``dfi_cs_p0``, ``dfi_wrdata_en_p0`` and ``dfi_rddata_valid_p0``, and the p1
+group the same signals of p1 in mirror order, ``dfi_rddata_valid_p1`` first.
+Lane 2 is split by ``clk`` alone, so that ``clk`` stays at the column's
+centre.
 
 The order suits a PHY built from byte-lane slices that abut the west edge. Each
-slice serves one DQ or CB byte on both beats and both phases, and its 64 pins
-lie together within 9.072 um, so you can place each slice opposite its own
-pins and repeat it at a step of 9.216 um with the same wiring. Write enable and
-read valid are one bit per phase and serve every lane, so they sit in the
-command group with ``clk``, the address and the chip selects between lanes 1
-and 2. The PHY distributes them to its slices from there.
+slice serves one DQ or CB byte on both beats and both phases, and the 64 pins
+of lanes 0, 1, 3 and 4 lie together within 9.072 um, so you can place each
+slice opposite its own pins and repeat it at a step of 9.216 um with the same
+wiring. Lane 2's pins span 9.216 um with ``clk`` among them, and its slice
+sits between the two halves of the command slice. Write enable and read valid
+are one bit per phase and serve every lane, so they sit in the command groups
+with the address and the chip selects. The PHY distributes them to its slices
+from there.
 
 Every DFI pin has 320 ps outside the block in each direction, the
 specification's budget for a PHY that abuts the west edge. The constraints
