@@ -169,12 +169,12 @@ $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF=$(TOP_OUT)/3_place.def PICTURE=$@ \
 		openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/logs/3_place_picture.log 2>&1
 
-# Draw the routed layout the same way
+# Draw the routed layout the same way, at half the resolution
 picture-top: $(TOP_OUT)/6_final.png
 
 $(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.def $(TOP_FLOW)/picture.tcl
 	@echo "Picture of the routed dte_top"
-	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF=$(TOP_OUT)/6_final.def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF=$(TOP_OUT)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=0.5 \
 		openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/logs/6_final_picture.log 2>&1
 
 # Hold both levels' placed designs and settings to the floorplan and scan targets
