@@ -79,6 +79,57 @@ clock port's driver.
 The SRAMs' timing rests on the kit's typical-only views, so figures that depend
 on it are estimates.
 
+Every SDC of both levels sources ``/opt/signoff/sdc.tcl`` of the sign-off
+installation by that absolute path. To read the constraints anywhere else, you
+need that file at that path, or you must change the one ``source`` line to
+where it is installed. The file defines ``at_mean_arrival`` and
+``mean_clock_arrival``, and the constraints use only the first. They call it
+once for ``clk``, and at the top once more for ``reg_clk``, and give its words
+to every ``set_input_delay`` and ``set_output_delay`` of the port budgets.
+
+``at_mean_arrival clk`` returns ``-clock clk -reference_pin`` with the clock
+pin of one register. For every register that ``clk`` reaches on a rising edge
+without inversion, the procedure takes the clock latency at the clock pin,
+midway between the early and the late arrival. The register chosen is the one
+whose latency lies nearest the mean over all of them. With several corners
+loaded, it is the one whose largest distance from any corner's mean is
+smallest. Clock gates and dividers are left out. Macros are left out only
+where the session knows them as macros, that is in the router's shell with
+the LEF read, where the SRAMs and the partitions are blocks. OpenSTA alone
+knows no macros and counts the SRAMs' clock pins with the flops. In a tool
+without OpenSTA's own commands the file builds the same two procedures from
+public commands, which leave out the cells that the tool marks as macros.
+
+The latencies come from the timing of the design as loaded. Read the
+libraries, the netlist and the SPEF first, and set the Tcl variable
+``clock_tree_built`` to 1 before ``read_sdc``, so that the procedure makes
+every clock propagated and measures it. Without that variable, or before the
+clock tree, it returns ``-clock clk`` alone, and every budget counts from the
+ideal edge. In OpenSTA and the router's shell the file also guards
+``set_input_delay``, because the timer crashes some time after an input delay
+with a reference pin is replaced or removed. Such a command stops with an error
+instead, so leave a budgeted port out of any later ``set_input_delay``.
+
+The reference register, and so the slack at the budgeted ports, depends on the
+session. The flow loads the slow and fast corners together in the router's
+shell. A session of one corner in OpenSTA chooses another register,
+and at the slow corner it reads the partition's worst setup slack, on the
+``bd_rsp_data`` outputs, about 21 ps higher than the flow. Take the port
+slack from the flow and sign-off.
+
+``make views-check`` reads each level's views in a fresh OpenSTA session, one
+session a corner (SS and FF), as you would load them: the partition's final
+netlist with the cell and SRAM Liberty files, its SPEF and its constraints,
+and the top's netlist with the partition as its Liberty view, the top's SPEF
+and constraints. Each session reports the worst setup and hold slack and the
+reference registers chosen. A session fails on a warning of a missing cell or
+an unmatched object, on a constraint query that matches nothing, on more than
+five driven nets without parasitics (outputs left open are listed apart), and
+on a missing input. The top's netlist holds its filler and tap cells, which
+have no Liberty view, so a timer links them as empty black boxes and warns.
+They have no pins and change no timing, but the check counts them as missing
+cells and fails.
+
 DFI pin order
 -------------
 
