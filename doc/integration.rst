@@ -206,21 +206,27 @@ same insertion.
    * - Figure
      - Budget
      - Measured
-   * - mean arrival at the DFI port registers
-     - 530 ps
-     - from flat timing of the routed block
-   * - arrival at any flop or SRAM, in all eight partitions
+   * - arrival at the partitions' clock pins
+     - 300 ps planned
+     - 323.5 to 329.0 ps (flow, extracted)
+   * - arrival at the top's own flops
+     - 530 ps planned
+     - 526.7 to 549.9 ps
+   * - arrival at any flop or SRAM in the eight partitions
      - at most 590 ps (the specification's cap), 530 ps planned
-     - from flat timing of the routed block
+     - 474.3 to 527.8 ps
    * - spread across the core's flops (skew)
      - at most 100 ps
-     - from flat timing of the routed block
+     - 75.6 ps (45.6 ps at FF)
 
 The budget splits into 300 ps from the pin to each partition's clock pin and
 230 ps inside the partition, and the top's own registers are balanced to the
-same figure. The fast corner's insertion and the measured figures of both
-corners are filled in from the first routed flat timing, and the Liberty views
-carry them too.
+same figure. The measured figures are those of run closing-1, by the
+project's insertion script on flat timing of both levels with extracted
+parasitics; at FF the worst arrival is 359.6 ps. The top misses its 300 ps
+share to the partition pins by up to 29 ps, and its own flops the planned
+530 ps by up to 20 ps, while the cap holds with 40 ps to spare. The Liberty
+views carry the insertion of each corner.
 
 ``reg_clk`` is asynchronous to ``clk`` and needs no balancing. In shift mode
 both clocks run at 10 ns. The views assume a driver as strong as

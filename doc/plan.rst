@@ -776,16 +776,17 @@ Budgets and status
      - estimate from the plan, recomputed with the partition
    * - Clock insertion
      - 300 ps top, 230 ps partition, 60 ps margin
-     - partition 214 ps, met; top 331 to 349 ps to the partition clock
-       pins, missed; 568.2 ps to the worst flop at SS, under the 590 ps cap
-       (run eco-top-2)
+     - partition 213.6 ps, met; top 323.5 to 329.0 ps to the partition
+       clock pins, missed; 549.9 ps to the worst flop at SS (the spine's) and
+       523.5 to 527.8 ps in the eight placements, under the 590 ps cap (run
+       closing-1)
    * - Core skew
      - 100 ps
-     - specification
+     - 75.6 ps at SS, flat across both levels (run closing-1)
    * - IR drop
      - 0.5% partition, 2.5% top
-     - partition 0.406%, met (sign-off); top 5.25% on VDD, missed
-       (sign-off, run eco-top-2)
+     - partition 0.450%, met; top 1.86% on VDD and 1.57% on VSS, met
+       (sign-off, run closing-1)
    * - SLVT
      - at most 28% of cells, counted by the project's own script
      - specification

@@ -22,3 +22,5 @@ grid-top-3,2026-12-21,f6ed616,dte_top,detailed route,22.3,0,18.7,0,0,37338,,as g
 signoff-top-grid,2026-12-21,f6ed616,dte_top,sign-off,,,,,,22105,,full run of grid-top-3: ir 1.84% VDD and 1.55% VSS (passes; failed only on its stale pending row); slack clocks routing lvs power placement passed; bench coverage gatesim read a testbench being edited and stand for nothing
 route-bg-3,2026-12-21,d8c81d9,dte_bank_group,detailed route,36.8,0,15.8,0,0,34612,5329.7,partition rebuilt against the revised port budgets; synthesis's cell area fell and the derived die became 163.944 um wide; off the top's column and M9 pitch so the top's floorplan stopped
 route-bg-4,2026-12-21,48827ba,dte_bank_group,detailed route,26.5,0,14.5,0,0,,,as route-bg-3 with the die held to the outline frozen with the RTL (164.214 x 134.46 um)
+closing-1-bg,2026-12-21,aa1f961,dte_bank_group,sign-off,50.9,0,16.3,0,0,19290,5311.3,make signoff from a clean checkout: SIGNOFF PASS with 27 checks passed; flow SS setup +26.5 ps and FF hold +14.5 ps on the frozen outline; IR 0.450%; power 60.9 mW; mutants 28 of 30 and 20 of 20
+closing-1-top,2026-12-21,aa1f961,dte_top,sign-off,9.6,0,16.1,0,0,22105,5691.2,make signoff from a clean checkout: SIGNOFF PASS with 28 checks passed; flow SS setup +10.3 ps and FF hold +16.9 ps after the ECO (38990 cells); IR 1.86% VDD and 1.57% VSS (estimate 1.74%); DRC with no judged marker in 476 windows; power 512.1 mW; flat insertion 549.9 ps SS and skew 75.6 ps; make measures passed
