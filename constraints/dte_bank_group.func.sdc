@@ -19,7 +19,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAMs have a typical view only, so they take 10% each way instead of 5%.
+# Derate the SRAMs further
+# They take 10% each way instead of 5%, because they have a typical view only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
@@ -93,7 +94,8 @@ set_output_delay {*}$outside -max 694 $violation_outputs
 set_output_delay {*}$outside -min 0 $violation_outputs
 
 # Scan ports
-# They carry no data in this mode and take their own need the same way.
+# Budget them from their own need in the same way, although they carry no
+# data in this mode.
 set scan_inputs [get_ports -filter "direction == input" scan_in*]
 set_input_delay {*}$outside -max 492 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

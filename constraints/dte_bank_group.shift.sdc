@@ -19,7 +19,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAMs have a typical view only, so they take 10% each way instead of 5%.
+# Derate the SRAMs further
+# They take 10% each way instead of 5%, because they have a typical view only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]

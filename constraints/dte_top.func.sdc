@@ -54,9 +54,9 @@ set_output_delay {*}$register_outside -max 1600 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # Scan ports
-# They carry no data in this mode, where the tester holds scan_in and ignores
-# scan_out. They take 100 ps outside, the tester's register beside the pins,
-# and the shift mode gives them their 2.5 ns budget.
+# Give them 100 ps outside, the tester's register beside the pins, because
+# they carry no data in this mode, where the tester holds scan_in and ignores
+# scan_out. The shift mode gives them their 2.5 ns budget.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core_outside -max 100 $core_scan_inputs
@@ -69,18 +69,18 @@ set_output_delay {*}$register_outside -max 100 [get_ports {scan_out[9]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[9]}]
 
 # Resets
-# Both resets are asserted asynchronously and reach only the asynchronous
-# clears of synchronisers, so they get a bound of one core cycle in place of a
-# clocked check, and no hold check.
+# Bound both resets by one core cycle in place of a clocked check, with no
+# hold check, because they are asserted asynchronously and reach only the
+# asynchronous clears of synchronisers.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Register-port crossing
-# The request and acknowledge pass two-flop synchronisers, and the address,
-# data and read data beside them are held until the other side has seen the
-# synchronised strobe. One core cycle bounds every path between the clocks,
-# so the held words settle before the strobe that qualifies them. Hold is
-# not checked between the asynchronous clocks.
+# Bound every path between the clocks by one core cycle, so that the held
+# words settle before the strobe that qualifies them, and check no hold
+# between the asynchronous clocks. The request and acknowledge pass two-flop
+# synchronisers, and the address, data and read data beside them are held
+# until the other side has seen the synchronised strobe.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -44,16 +44,16 @@ set_output_delay {*}$register_outside -max 2500 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # Resets
-# Both resets are asserted asynchronously and reach only the asynchronous
-# clears of synchronisers, so they get a bound of one core cycle in place of a
-# clocked check, and no hold check.
+# Bound both resets by one core cycle in place of a clocked check, with no
+# hold check, because they are asserted asynchronously and reach only the
+# asynchronous clears of synchronisers.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Clock crossing
-# The functional paths between the two clocks keep the bound of the
-# functional mode, and hold is not checked between them. Each chain stays in
-# one clock, so no shift path crosses.
+# Keep the functional mode's bound on the functional paths between the two
+# clocks, with no hold check between them. Each chain stays in one clock, so
+# no shift path crosses.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
