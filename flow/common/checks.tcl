@@ -1,6 +1,6 @@
 # Flow guards
 
-# Failed guards are collected and end the run after the reports are written
+# Collect failed guards, to end the run once the reports are written
 set ::guard_failures {}
 
 proc guard_fail {name message} {
@@ -29,8 +29,8 @@ proc read_sdc_strict {sdc_file} {
     guard_fail sdc "[file tail $sdc_file] did not read: $message"
     return
   }
-  # STA-1122 comes from the libraries of a second corner, whose timing groups
-  # differ from the first, and says nothing about the constraints.
+  # Skip STA-1122, which comes from the libraries of a second corner, whose
+  # timing groups differ from the first, and says nothing about the constraints.
   set problems {}
   foreach line [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $log] {
     if {![string match "*STA-1122*" $line]} {

@@ -131,7 +131,8 @@ proc stitch_scan_chains {scan_masters chain_count in_port out_port band_height} 
       set along [expr {$row % 2 ? -$x : $x}]
       lappend keyed [list $inst $row $along]
     }
-    # lsort is stable, so the second sort keeps the order along each band
+    # Sort along each band, then by band
+    # The second sort keeps the order along each band, because lsort is stable.
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
 

@@ -30,7 +30,7 @@ proc corner_libs {corner} {
 }
 
 # Cells kept out of repair
-# SLVT is left to synthesis, which keeps its count under the specification's cap.
+# Leave SLVT to synthesis, which keeps its count under the 28% cap.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # Floorplan

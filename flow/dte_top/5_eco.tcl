@@ -1,10 +1,4 @@
 # Top ECO on the routed design
-#
-# Routing repairs hold on estimated wires, and extraction then leaves a few
-# input paths at the fast corner a picosecond or so short. This stage times
-# the routed top on extracted parasitics, repairs hold there, and routes
-# only the nets whose pins changed or moved. Every other wire stays as the
-# router drew it.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -13,8 +7,11 @@ source $flow_dir/timing.tcl
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 
-# Aim hold 8 ps past zero on extracted wires. Sign-off read the routed top's
-# worst hold at the fast corner 1.1 ps lower than the flow's extraction did.
+# Aim hold 8 ps past zero on extracted wires
+# Routing repairs hold on estimated wires, and extraction then leaves a few
+# input paths at the fast corner a picosecond or so short. Sign-off read the
+# routed top's worst hold at the fast corner 1.1 ps lower than the flow's
+# extraction did.
 set eco_hold_margin 8
 
 # Repair the core clock's inputs as if data could come 25 ps earlier than
@@ -71,8 +68,8 @@ proc core_input_delays {path} {
 }
 
 # Repair hold on the extracted wires, keeping setup
-# The inputs' earliest arrival is moved for the repair alone, against the
-# same reference pin that the constraints chose, and then put back; the
+# Move the inputs' earliest arrival for the repair alone, against the same
+# reference pin that the constraints chose, and then put it back. The
 # constraints are read back after each change to show that it replaced the
 # delay and added none.
 set core_inputs [get_ports -filter "direction == input" {dfi_* bd_*}]
@@ -114,6 +111,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Find the cells that are new, moved or resized, and destroy their nets' wires
+# Only these nets are routed again. Every other wire stays as the router drew it.
 set changed_cells 0
 set touched [dict create]
 foreach inst [$block getInsts] {

@@ -51,8 +51,8 @@ report_stage 6_final $reports
 report_clock_insertion $reports/6_final_insertion.rpt
 
 # Hold the top's flops to the cap, and report the partition pins against the top's budget
-# The budget is the plan's share of the cap, so a miss is reported and does
-# not stop the views of a layout whose flops still meet the cap.
+# A budget miss is reported and does not stop the views of a layout whose
+# flops still meet the cap, because the budget is only the top's share of it.
 set budget_state [expr {$partition_insertion_max > $partition_pin_budget ? "missed" : "met"}]
 puts [format "Insertion budget %s: %.1f ps to a partition clock pin, budget %.0f ps" \
     $budget_state $partition_insertion_max $partition_pin_budget]

@@ -136,9 +136,9 @@ if {![file exists $committed_file]} {
 }
 close $built
 
-# Feed each rail at its bumps alone: the net's pins become plain wires, and
-# one pin of the net takes a box for each pad, as wide as the strap under it
-# and as long as the pad
+# Feed each rail at its bumps alone
+# The net's pins become plain wires, and one pin of the net takes a box for
+# each pad, as wide as the strap under it and as long as the pad.
 set m9 [$tech findLayer M9]
 set strap_half [expr {round($power_strap_width * $dbu / 2)}]
 set pad_half [expr {round($bump_pad * $dbu / 2)}]

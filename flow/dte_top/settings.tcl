@@ -81,10 +81,10 @@ set upper_cut_pitch 0.114
 set spine_cut_pitch 0.114
 set spine_cut_rows 4
 
-# Feed each partition at its pins' middle, where sign-off draws its current:
-# a band of M7 straps there, VDD and VSS in turn, and an M8 strap over every
-# M6 pin. V6 and V7 cuts stand 0.08 um apart along a strap, over the kit's
-# 45 nm spacing.
+# Feed each partition at its pins' middle, where sign-off draws its current
+# A band of M7 straps lies there, VDD and VSS in turn, with an M8 strap over
+# every M6 pin. V6 and V7 cuts stand 0.08 um apart along a strap, over the
+# kit's 45 nm spacing.
 set band_layer M7
 set band_width 0.288
 set band_pairs 10
@@ -119,8 +119,8 @@ set clock_estimate_layers {M6 M5}
 set clock_max_skew 30
 
 # Report insertion to the partition clock pins against the top's budget, and
-# stop the flow when a flop of the top passes the specification's cap. Both
-# are read at the slow corner with the derates.
+# stop the flow when a flop of the top passes the 590 ps cap. Both are read at
+# the slow corner with the derates.
 set partition_pin_budget 300
 set insertion_cap 590
 
