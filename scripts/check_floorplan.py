@@ -8,7 +8,7 @@ import re
 import sys
 import tomllib
 
-# Targets of the specification that no limits file holds
+# Targets that no limits file holds
 PARTITION_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.02
 CHANNEL_MAX_UM = 12.0

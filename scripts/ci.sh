@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, one line a step and a count at the end
+# Landing checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,7 +35,7 @@ step() {
     report "$name" $? $((SECONDS - start))
 }
 
-# Start one step in the background; collect it with finish
+# Start one step in the background, for finish to collect
 declare -A started
 begin() {
     local name=$1
@@ -45,6 +45,7 @@ begin() {
     ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
 }
 
+# Wait for a background step and report it
 finish() {
     local name=$1
     while [ ! -f "build/ci/$name.status" ]; do
@@ -57,11 +58,12 @@ finish() {
 step designs bash -c 'make designs && git diff --exit-code -- designs'
 step lock signoff lock
 
-# Function checks of both levels run beside the flow
+# Start the function checks of both levels beside the flow
 rm -f build/ci/*.status
 begin function-top make signoff-function-top FUNCTION_CHECKS="$checks"
 begin function-bg make signoff-function-bg FUNCTION_CHECKS="$checks"
 
+# Place the partition and check it
 step place-bg make place-bg
 step equiv-bg make equiv-bg
 step early-bg make early-bg-placed
@@ -75,6 +77,7 @@ step check-floorplan make check-floorplan PARTITION_ABSTRACT=$placed_views
 finish function-bg
 finish function-top
 
+# Sum up
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"

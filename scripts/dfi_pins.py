@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-# DFI ports of the interface specification, with their widths
+# DFI ports and their widths
 DFI_PORTS = {
     "dfi_address_p0": 14, "dfi_address_p1": 14,
     "dfi_cs_p0": 1, "dfi_cs_p1": 1,

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Install the Debian packages that the checks use
+# Package setup
 set -euo pipefail
 
+# Install the Debian packages that the checks use
 packages="python3 make rsync"
 missing=""
 for package in $packages; do

@@ -18,8 +18,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 PHYSICAL_INSTANCE = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
 
-# Yosys reads no model of the clock gates, whose Liberty gives a state table,
-# so each gate in use gets this one. It latches the enable while the clock is low.
+# Clock gate model
+# Each gate in use gets this model, because Yosys reads none from the state
+# table that its Liberty gives. It latches the enable while the clock is low.
 CLOCK_GATE_MODEL = """module {name} (CLK, ENA, SE, GCLK);
   input CLK, ENA, SE;
   output GCLK;
@@ -314,7 +315,7 @@ def main():
         expectations += [len(flops), parity]
         traced.extend(flops)
 
-    # Every scan flop on exactly one chain
+    # Check that every scan flop is on exactly one chain
     every_flop = tracer.scan_flops(options.top)
     repeated = len(traced) - len(set(traced))
     unchained = sorted(set(every_flop) - set(traced))
@@ -366,7 +367,7 @@ def main():
         return 1
     print(f"scan shift: built in {time.time() - started:.0f} s")
 
-    # Shift
+    # Run the shift
     run = subprocess.run([os.path.join(build_dir, "Vscan_shift_tb"), f"+expect={expect_file}",
                           "+verilator+rand+reset+2", f"+verilator+seed+{options.seed}"],
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

@@ -114,7 +114,7 @@ def main():
         if line.startswith("xcheck") or line.startswith("XCHECK") or "rror" in line:
             print(line)
 
-    # The harness's verdict and the simulator's exit must agree
+    # Pass only when the harness's verdict and the simulator's exit agree
     passed = run.returncode == 0 and "XCHECK PASS" in run.stdout and "XCHECK FAIL" not in run.stdout
     print(f"xcheck: simulator exit {run.returncode}, {time.time() - started:.0f} s")
     print("XCHECK PASS" if passed else "XCHECK FAIL")
