@@ -63,7 +63,7 @@ rm -f build/ci/*.status
 begin function-top make signoff-function-top FUNCTION_CHECKS="$checks"
 begin function-bg make signoff-function-bg FUNCTION_CHECKS="$checks"
 
-# Place the partition and check it
+# Run the flow through placement, with its checks
 step place-bg make place-bg
 step equiv-bg make equiv-bg
 step early-bg make early-bg-placed

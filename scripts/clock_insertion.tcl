@@ -11,9 +11,9 @@ if {$parasitics eq "none"} {
   puts "clock insertion: TRIAL, clocks propagated over nets without parasitics"
 }
 
-# Sinks of the core clock: flop and SRAM clock pins
-# Clock gates pass the clock on and are no sinks, so any cell with a clock
-# on an output is left out.
+# Collect the flop and SRAM clock pins of the core clock
+# Leave out any cell with a clock on an output, because clock gates pass the
+# clock on and are no sinks.
 set sinks {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set cell [get_cells -of_objects $pin]
@@ -46,7 +46,7 @@ if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival_text -> pin_early sou
 }
 puts [format "clock insertion: %d sinks of clk, clock pin arrival %.1f ps taken off" [dict size $sinks] $source_arrival]
 
-# Latest and earliest arrival of each sink, by placement
+# Group each sink's arrivals by placement
 set groups {}
 dict for {name pin} $sinks {
   set late [get_property $pin arrival_max_rise]
@@ -61,7 +61,7 @@ dict for {name pin} $sinks {
   dict lappend groups $group [list [expr {$early - $source_arrival}] [expr {$late - $source_arrival}] $name]
 }
 
-# One line per placement
+# Report each placement's insertion
 set failures 0
 set all_late {}
 puts [format "clock insertion: %-6s %6s %10s %10s %10s %10s" placement sinks "min late" "max late" "min early" status]
@@ -79,7 +79,7 @@ foreach group [lsort [dict keys $groups]] {
     [tcl::mathfunc::min {*}$lates] $worst [tcl::mathfunc::min {*}$earlies] $status]
 }
 
-# Latest sink, and the skew of the core clock
+# Report the latest sink and the core skew
 set latest [lindex [lsort -real -decreasing -index 1 [concat {*}[dict values $groups]]] 0]
 set insertion [tcl::mathfunc::max {*}$all_late]
 set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_late]}]

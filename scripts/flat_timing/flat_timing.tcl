@@ -10,7 +10,7 @@ if {$parasitics eq "none"} {
   puts "flat timing: TRIAL, clocks ideal"
 }
 
-# Slack of the whole design
+# Check the slack of the whole design
 set failures 0
 foreach {side check} {max setup min hold} {
   set worst [worst_slack -$side]
@@ -79,7 +79,7 @@ foreach instance $partition_instances {
 puts [format "flat timing: scan ports of every partition: setup %s, hold %s" \
   [boundary_slack $scan_pins max] [boundary_slack $scan_pins min]]
 
-# Worst functional paths across the boundary
+# Report the worst functional paths across the boundary
 puts "flat timing: worst setup paths across the boundary"
 report_checks -through $functional_pins -path_delay max -group_path_count 3 -format end
 report_checks -through $functional_pins -path_delay max -fields {slew cap fanout} -digits 1

@@ -22,7 +22,7 @@ if {[info exists ::env(PORT_GROUPS)] && $::env(PORT_GROUPS) ne ""} {
 }
 source [required_file $groups_file]
 
-# Period and setup uncertainty of the partition's constraints
+# Read the period and setup uncertainty of the partition's constraints
 set partition_sdc [required_file [required_setting PARTITION_SDC]]
 set stream [open $partition_sdc]
 set partition_text [read $stream]
@@ -173,7 +173,7 @@ proc pin_need {pin direction instance} {
   return [list $need $slack]
 }
 
-# Worst need of every group in every placement
+# Find each group's worst need in every placement
 set failures 0
 set table {}
 set worst_pins {}
@@ -232,7 +232,7 @@ foreach {direction pattern} $port_groups {
   lappend table [list $pattern $direction $count {*}$worst $worst_slack $row]
 }
 
-# Group table, with the flat slack at the worst pin and the worst in the group
+# Print the groups with the flat slack at the worst pin and the worst in the group
 # The scan ports carry no data in this mode and come last, apart.
 set scan_lines {}
 puts [format "port budgets: %-13s %-4s %5s %10s  %-20s %-6s %9s %9s" group dir pins "need (ps)" "worst pin" "in" "slack" "worst"]
@@ -250,14 +250,14 @@ foreach text $scan_lines {
   puts $text
 }
 
-# Need of every group by placement
+# Print each group's need by placement
 puts [format "port budgets: %-13s %s" need [join [lmap instance $partition_instances {format %7s $instance}] " "]]
 foreach line $table {
   lassign $line pattern direction count need name instance pin_slack slack row
   puts [format "port budgets: %-13s %s" $pattern [join [lmap figure $row {format %7s $figure}] " "]]
 }
 
-# Worst path through the worst pin of each group
+# Report the worst path through each group's worst pin
 foreach entry $worst_pins {
   lassign $entry pattern name
   puts "Worst setup path of group $pattern through $name"

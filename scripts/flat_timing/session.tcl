@@ -115,7 +115,7 @@ if {$parasitics eq "extracted"} {
   set_propagated_clock [all_clocks]
 }
 
-# Boundary pins of every placement
+# Collect the boundary pins of every placement
 set boundary_pins {}
 foreach instance $partition_instances {
   set boundary_pins [concat $boundary_pins [get_pins $instance/*]]
