@@ -13,8 +13,8 @@ quoted_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))
 EQUIV_ROOT = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 
 # Prove a netlist against its RTL: $(call equiv_run,TOP,NETLIST,DIR,RTL,BLACKBOXES,CLOCKS,CONTROL_RULE,STAGES)
-# The checker refuses paths through a link and inputs in its own folder, so it
-# runs in the resolved build folder with every input one folder below. Scan
+# Run in the resolved build folder with every input one folder below, because
+# the checker refuses paths through a link and inputs in its own folder. Scan
 # outputs are taken off both sides, and scan_en is held low.
 define equiv_run
 	@echo "Equivalence of $(2) with the RTL of $(1)"
@@ -44,8 +44,8 @@ equiv-bg: $(EQUIV_BG_AFTER) $(BUILD)/dte_bank_group/synth.v
 	$(call equiv_run,dte_bank_group,$(EQUIV_BG_NETLIST),$(EQUIV_ROOT)/dte_bank_group/equiv,$(BG_RTL),,clk,on,$(BUILD)/dte_bank_group/synth/stages)
 
 # Top: its own logic, with the partitions compared at their pins
-# Its two clocks are asynchronous, so the pulse guard is off and crossings
-# are left to the sign-off crossing check.
+# Turn the pulse guard off and leave crossings to the sign-off crossing check,
+# because the top's two clocks are asynchronous.
 EQUIV_TOP_NETLIST ?= $(BUILD)/dte_top/3_place.v
 EQUIV_TOP_AFTER ?= place-top
 

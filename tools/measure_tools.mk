@@ -1,4 +1,4 @@
-# Simulator commands of the own checks
+# Simulator commands of the checks
 
 SIM ?= poppy
 
