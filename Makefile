@@ -19,7 +19,7 @@ include scripts/measure.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci designs synth-bg synth-top early-bg early-bg-placed early-top lock signoff-function \
-        signoff-function-bg signoff-function-top signoff FORCE
+        signoff-function-bg signoff-function-top signoff views FORCE
 
 # Sources, package first
 PACKAGE := rtl/common/dte_pkg.sv
@@ -60,6 +60,9 @@ TOP_SYNCHRONISERS ?= u_reset.u_sync.* u_reg_reset.* u_bridge.u_request_sync.* u_
 SIGNOFF_LAYOUTS ?= finish-bg views-bg finish-top views-top
 
 all: designs synth-bg synth-top $(SIGNOFF_LAYOUTS)
+
+# Hand-off views of both levels
+views: views-bg views-top
 
 # Design descriptions for sign-off, with the testbench's runs and files
 # The macros' models go to the sign-off configurations instead.

@@ -175,15 +175,11 @@ port-budgets:
 	grep -q '^PORT BUDGETS PASS$$' $$log
 
 # Hand-off views of each level, read alone as an integrator loads them
-# The partition's views hold no netlist, so its final netlist is read beside
-# them. The top reads the partition as its Liberty view.
+# The top reads the partition as its Liberty view.
 VIEWS_CHECK_BG_VIEWS ?= $(BUILD)/dte_bank_group/views
 VIEWS_CHECK_TOP_VIEWS ?= $(BUILD)/dte_top/views
-VIEWS_CHECK_BG_NETLIST ?= $(BUILD)/dte_bank_group/6_final.v
-VIEWS_CHECK_TOP_NETLIST ?= $(VIEWS_CHECK_TOP_VIEWS)/dte_top.v
-VIEWS_CHECK_BG_SDC ?= $(MEASURE_BG_SDC)
-VIEWS_CHECK_TOP_SDC ?= $(VIEWS_CHECK_TOP_VIEWS)/dte_top.sdc
 VIEWS_CHECK_CORNERS ?= SS FF
+VIEWS_CHECK_MODES ?= func shift
 VIEWS_CHECK_THREADS ?= 2
 VIEWS_CHECK_STA = VIEWS_PLATFORM=$(MEASURE_PLATFORM) sta -no_init -no_splash -threads $(VIEWS_CHECK_THREADS) -exit
 
@@ -192,19 +188,25 @@ views-check:
 	@status=0; \
 	for corner in $(VIEWS_CHECK_CORNERS); do \
 	  name=$$(echo $$corner | tr A-Z a-z); \
-	  log=$(MEASURE_OUT)/views_check_dte_bank_group_$$corner.log; \
-	  VIEWS_LEVEL=dte_bank_group VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_BG_NETLIST) \
-	    VIEWS_SPEF=$(VIEWS_CHECK_BG_VIEWS)/dte_bank_group_$$name.spef VIEWS_SDC=$(VIEWS_CHECK_BG_SDC) \
-	    $(VIEWS_CHECK_STA) scripts/views_check.tcl > $$log 2>&1; \
-	  grep -E '^(views check|VIEWS)' $$log; \
-	  grep -q '^VIEWS CHECK PASS$$' $$log || status=1; \
-	  log=$(MEASURE_OUT)/views_check_dte_top_$$corner.log; \
-	  VIEWS_LEVEL=dte_top VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_TOP_NETLIST) \
-	    VIEWS_PARTITION_LIB=$(VIEWS_CHECK_BG_VIEWS)/dte_bank_group_$$name.lib \
-	    VIEWS_SPEF=$(VIEWS_CHECK_TOP_VIEWS)/dte_top_$$name.spef VIEWS_SDC=$(VIEWS_CHECK_TOP_SDC) \
-	    $(VIEWS_CHECK_STA) scripts/views_check.tcl > $$log 2>&1; \
-	  grep -E '^(views check|VIEWS)' $$log; \
-	  grep -q '^VIEWS CHECK PASS$$' $$log || status=1; \
+	  for mode in $(VIEWS_CHECK_MODES); do \
+	    log=$(MEASURE_OUT)/views_check_dte_bank_group_$${mode}_$$corner.log; \
+	    VIEWS_LEVEL=dte_bank_group VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	      VIEWS_NETLIST=$(VIEWS_CHECK_BG_VIEWS)/dte_bank_group.v \
+	      VIEWS_SPEF=$(VIEWS_CHECK_BG_VIEWS)/dte_bank_group_$$name.spef \
+	      VIEWS_SDC=$(VIEWS_CHECK_BG_VIEWS)/dte_bank_group.$$mode.$$name.sdc \
+	      $(VIEWS_CHECK_STA) scripts/views_check.tcl > $$log 2>&1; \
+	    grep -E '^(views check|VIEWS)' $$log; \
+	    grep -q '^VIEWS CHECK PASS$$' $$log || status=1; \
+	    log=$(MEASURE_OUT)/views_check_dte_top_$${mode}_$$corner.log; \
+	    VIEWS_LEVEL=dte_top VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	      VIEWS_NETLIST=$(VIEWS_CHECK_TOP_VIEWS)/dte_top.v \
+	      VIEWS_PARTITION_LIB=$(VIEWS_CHECK_BG_VIEWS)/dte_bank_group_$$name.lib \
+	      VIEWS_SPEF=$(VIEWS_CHECK_TOP_VIEWS)/dte_top_$$name.spef \
+	      VIEWS_SDC=$(VIEWS_CHECK_TOP_VIEWS)/dte_top.$$mode.$$name.sdc \
+	      $(VIEWS_CHECK_STA) scripts/views_check.tcl > $$log 2>&1; \
+	    grep -E '^(views check|VIEWS)' $$log; \
+	    grep -q '^VIEWS CHECK PASS$$' $$log || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

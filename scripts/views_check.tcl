@@ -59,6 +59,7 @@ set platform [required_setting VIEWS_PLATFORM]
 set netlist [required_setting VIEWS_NETLIST]
 set spef [required_setting VIEWS_SPEF]
 set sdc_file [required_setting VIEWS_SDC]
+set mode [required_setting VIEWS_MODE]
 set partition_module dte_bank_group
 if {$level ni [list dte_top $partition_module]} {
   stop "level $level is not dte_top or $partition_module"
@@ -66,7 +67,7 @@ if {$level ni [list dte_top $partition_module]} {
 if {$corner ni {SS FF TT}} {
   stop "corner $corner is not one of SS, FF and TT"
 }
-puts "views check: $level, corner $corner"
+puts "views check: $level, corner $corner, mode $mode"
 
 # Gather the Liberty files of this corner
 # The SRAMs have a typical view only, which is read at every corner.
@@ -166,7 +167,19 @@ if {[llength $missing_nets] > $unannotated_limit} {
   lappend problems "parasitics: [llength $missing_nets] driven nets unannotated, over $unannotated_limit: [lrange $missing_nets 0 4]"
 }
 
-# Read the constraints as signed off, behind the built tree
+# Refuse constraints that need another file
+# The hand-off constraints must read alone, so a source command or a call of
+# the sign-off installation's procedures is a problem in itself.
+set stream [open $sdc_file]
+set sdc_text [read $stream]
+close $stream
+foreach pattern {{^\s*source\M} {\mat_mean_arrival\M} {\mmean_clock_arrival\M}} {
+  foreach {line} [regexp -all -inline -line "$pattern.*$" $sdc_text] {
+    lappend problems "constraints: needs another file: [string trim $line]"
+  }
+}
+
+# Read the constraints behind the built tree
 # Every object query of the constraints is watched, since one filtered down
 # to nothing returns an empty list without a warning.
 set empty_queries {}
@@ -212,8 +225,8 @@ set hold [worst_slack -min]
 if {![string is double -strict $setup] || ![string is double -strict $hold]} {
   stop "no slack figure (setup $setup, hold $hold)"
 }
-puts [format "views check: %s %s setup WNS %.1f ps, TNS %.1f ps" $level $corner $setup [total_negative_slack -max]]
-puts [format "views check: %s %s hold WNS %.1f ps, TNS %.1f ps" $level $corner $hold [total_negative_slack -min]]
+puts [format "views check: %s %s %s setup WNS %.1f ps, TNS %.1f ps" $level $corner $mode $setup [total_negative_slack -max]]
+puts [format "views check: %s %s %s hold WNS %.1f ps, TNS %.1f ps" $level $corner $mode $hold [total_negative_slack -min]]
 puts "views check: worst setup endpoints"
 report_checks -path_delay max -group_path_count 3 -format end
 puts "views check: worst hold endpoints"
@@ -225,9 +238,9 @@ foreach problem $problems {
   puts "views check: $problem"
 }
 if {[llength $problems] > 0} {
-  puts "views check: [llength $problems] problems in the reads of $level at $corner"
+  puts "views check: [llength $problems] problems in the reads of $level at $corner, $mode mode"
   puts "$check_name FAIL"
   exit 1
 }
-puts "views check: $level read cleanly at $corner"
+puts "views check: $level read cleanly at $corner, $mode mode"
 puts "$check_name PASS"

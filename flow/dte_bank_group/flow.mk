@@ -4,6 +4,8 @@ BG_FLOW := flow/dte_bank_group
 BG_OUT := build/dte_bank_group
 BG_NETLIST ?= $(BG_OUT)/synth.v
 BG_SDC ?= constraints/dte_bank_group.func.sdc
+BG_SHIFT_SDC ?= constraints/dte_bank_group.shift.sdc
+VIEW_MODES := func shift
 BG_SETTINGS ?= $(BG_FLOW)/settings.tcl
 BG_CORNERS := SS FF TT
 BG_COMMON := flow/common/checks.tcl flow/common/scan.tcl flow/common/timing.tcl
@@ -54,8 +56,8 @@ $(BG_OUT)/stamps/6_finish.inputs: $(BG_OUT)/5_route.odb FORCE
 	  $(BG_SETTINGS) $(BG_FLOW)/6_finish.tcl flow/common/gds_merge.py $(BG_COMMON) tools/tools.mk
 
 $(BG_OUT)/stamps/views.inputs: $(BG_OUT)/6_final.odb FORCE
-	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/6_final.odb $(BG_SDC) /opt/signoff/sdc.tcl \
-	  $(BG_SETTINGS) $(BG_FLOW)/views.tcl tools/tools.mk
+	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/6_final.odb $(BG_OUT)/6_final.gds $(BG_SDC) \
+	  $(BG_SHIFT_SDC) /opt/signoff/sdc.tcl $(BG_SETTINGS) $(BG_FLOW)/views.tcl tools/tools.mk
 
 # Threads are pinned so that runs repeat exactly
 $(BG_OUT)/1_floorplan.odb $(BG_OUT)/3_place.odb $(BG_OUT)/abstract/dte_bank_group.lef: THREADS = 4
@@ -119,10 +121,16 @@ $(BG_OUT)/6_final.gds: $(BG_OUT)/stamps/6_finish.inputs
 
 $(BG_OUT)/6_final.odb: $(BG_OUT)/6_final.gds
 
-# Hand-off views of the routed block, each corner in a session of its own
+# Hand-off views of the routed block, each corner and mode in a session of its own
 $(BG_OUT)/views/dte_bank_group.lef: $(BG_OUT)/stamps/views.inputs
 	@mkdir -p $(BG_OUT)/logs
+	@rm -rf $(BG_OUT)/views
 	@set -e; for corner in $(BG_CORNERS); do \
 	  echo "Routed views of dte_bank_group at $$corner"; \
 	  $(BG_ENV) BG_CORNER=$$corner $(PNR_RUN) -log $(BG_OUT)/logs/views_$$corner.log $(BG_FLOW)/views.tcl; \
+	  for mode in $(VIEW_MODES); do \
+	    $(BG_ENV) BG_CORNER=$$corner VIEW_MODE=$$mode $(PNR_RUN) -log $(BG_OUT)/logs/views_$${mode}_$$corner.log \
+	      $(BG_FLOW)/views.tcl; \
+	  done; \
 	done
+	cp $(BG_OUT)/6_final.gds $(BG_OUT)/views/dte_bank_group.gds

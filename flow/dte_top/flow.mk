@@ -10,6 +10,8 @@ TOP_FLOW := flow/dte_top
 TOP_OUT := $(BUILD)/dte_top
 TOP_NETLIST ?= $(TOP_OUT)/synth.v
 TOP_SDC ?= constraints/dte_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/dte_top.shift.sdc
+TOP_VIEW_MODES := func shift
 PARTITION_ABSTRACT ?= $(BUILD)/dte_bank_group/views
 PARTITION_LEF ?= $(PARTITION_ABSTRACT)/dte_bank_group.lef
 PARTITION_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ss.lib
@@ -71,8 +73,9 @@ $(TOP_OUT)/stamps/6_final.inputs: $(TOP_OUT)/5_eco.odb $(TOP_SDC) $(PARTITION_LE
 		$(TOP_FLOW)/6_finish.tcl $(TOP_BACKEND) top-stamp-always
 	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^) /opt/signoff/sdc.tcl
 
-$(TOP_OUT)/stamps/views.inputs: $(TOP_OUT)/6_final.odb $(TOP_SDC) $(PARTITION_LEF) $(PARTITION_VIEW_LIBS) \
-		$(TOP_FLOW)/views.tcl $(TOP_FLOW)/settings.tcl tools/tools.mk top-stamp-always
+$(TOP_OUT)/stamps/views.inputs: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds $(TOP_SDC) $(TOP_SHIFT_SDC) \
+		$(PARTITION_LEF) $(PARTITION_VIEW_LIBS) $(TOP_FLOW)/views.tcl $(TOP_FLOW)/settings.tcl tools/tools.mk \
+		top-stamp-always
 	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^)
 
 top-stamp-always:
@@ -154,14 +157,19 @@ $(TOP_OUT)/reports/6_final_ir.rpt: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def
 	  || { cat $@; mv $@ $(TOP_OUT)/reports/6_final_ir_failed.rpt; exit 1; }
 	@cat $@
 
-# Hand-off views of the routed top: abstract, netlist, constraints, and a
-# timing model and parasitics for each corner, each corner in a session of its own
+# Hand-off views of the routed top, each corner and mode in a session of its own
 $(TOP_OUT)/views/dte_top.lef: $(TOP_OUT)/stamps/views.inputs
 	@mkdir -p $(TOP_OUT)/logs
+	@rm -rf $(TOP_OUT)/views
 	@set -e; for corner in $(TOP_CORNERS); do \
 	  echo "Routed views of dte_top at $$corner"; \
 	  $(TOP_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) VIEW_CORNER=$$corner $(PNR_RUN) -log $(TOP_OUT)/logs/views_$$corner.log $(TOP_FLOW)/views.tcl; \
+	  for mode in $(TOP_VIEW_MODES); do \
+	    $(TOP_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(PNR_RUN) \
+	      -log $(TOP_OUT)/logs/views_$${mode}_$$corner.log $(TOP_FLOW)/views.tcl; \
+	  done; \
 	done
+	cp $(TOP_OUT)/6_final.gds $(TOP_OUT)/views/dte_top.gds
 
 # Draw the placed layout with OpenROAD, which reads the DEF but not the database
 $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb $(TOP_FLOW)/picture.tcl

@@ -1,10 +1,4 @@
-# Top routed views, one corner a session
-#
-# With several corners loaded, a timing model of the fast corner gets the
-# slow corner's clock-to-output, so each corner is written in a session of
-# its own. A driving cell on the clock port would count into every arc of
-# the model, so the model is written from the constraints without
-# set_driving_cell.
+# Top routed views
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -35,7 +29,27 @@ foreach lib $libs {
 }
 read_db $results/6_final.odb
 
-# Constraints without set_driving_cell
+# Write the constraints of one mode with the tree's reference registers
+# A session of its own per mode, since constraints once read can't be
+# dropped. The port budgets name their reference register by the tree's mean
+# arrival at this corner, so the written file reads in any timer without the
+# sign-off installation.
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    read_spef $views/dte_top_$corner_name.spef
+    set ::clock_tree_built 1
+    read_sdc [file rootname [file rootname $::env(TOP_SDC)]].$mode.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views/dte_top.$mode.$corner_name.sdc
+    report_worst_slack -max
+    report_worst_slack -min
+    exit
+}
+
+# Drop set_driving_cell from the model's constraints
+# With several corners loaded, a timing model of the fast corner gets the
+# slow corner's clock-to-output, so each corner has a session of its own. A
+# driving cell on the clock port would count into every arc of the model.
 set stream [open $::env(TOP_SDC)]
 set text [read $stream]
 close $stream
@@ -51,7 +65,7 @@ foreach line [split $text \n] {
     }
     set command {}
 }
-set view_sdc $views/dte_top.views.sdc
+set view_sdc $results/views_model.sdc
 set stream [open $view_sdc w]
 puts -nonewline $stream $kept
 close $stream
@@ -70,9 +84,8 @@ report_checks -path_delay min_max -format end -group_path_count 3
 # This corner's timing model
 write_timing_model -library_name dte_top_$corner_name -cell_name dte_top $views/dte_top_$corner_name.lib
 
-# The abstract, the netlist and the constraints once, from the slow session
+# Write the abstract and the netlist once, from the slow session
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/dte_top.lef
-    write_verilog $views/dte_top.v
-    file copy -force $::env(TOP_SDC) $views/dte_top.sdc
+    write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $views/dte_top.v
 }
