@@ -45,7 +45,7 @@ input_ns = [0.0, 0.454]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# bd_req_ready and cfg_rdata share a prefix with inputs, so they come first
+# List bd_req_ready and cfg_rdata ahead of the inputs that share their prefix
 [[timing.port]]
 name = "bd_req_ready"
 modes = ["func"]

@@ -16,7 +16,8 @@ sdc = ["constraints/dte_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dte_top.shift.sdc"]
 
-# Scan ports in the functional mode carry no data and take 100 ps outside
+# Scan ports in the functional mode
+# They take 100 ps outside, because they carry no data in this mode.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
