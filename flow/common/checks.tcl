@@ -1,6 +1,7 @@
 # Flow guards
 
-# Collect failed guards, to end the run once the reports are written
+# Guard results
+# A failed guard ends the run only once the reports are written.
 set ::guard_failures {}
 
 proc guard_fail {name message} {
@@ -19,7 +20,7 @@ proc end_guards {} {
   puts "All guards passed"
 }
 
-# Read an SDC and fail on any warning or error it raises
+# Read an SDC strictly
 # A name that matches nothing is only a warning in the timer, so the log is read.
 proc read_sdc_strict {sdc_file} {
   utl::teeStringBegin
@@ -29,8 +30,9 @@ proc read_sdc_strict {sdc_file} {
     guard_fail sdc "[file tail $sdc_file] did not read: $message"
     return
   }
-  # Skip STA-1122, which comes from the libraries of a second corner, whose
-  # timing groups differ from the first, and says nothing about the constraints.
+  # Skip STA-1122
+  # It comes from the libraries of a second corner, whose timing groups differ
+  # from the first, and says nothing about the constraints.
   set problems {}
   foreach line [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $log] {
     if {![string match "*STA-1122*" $line]} {
@@ -59,7 +61,7 @@ proc check_constrained {report_file} {
   }
 }
 
-# Fail on macros that are unplaced, off grid, outside the core or overlapping
+# Check the macro placement
 proc check_macros {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -101,7 +103,7 @@ proc check_macros {} {
   }
 }
 
-# Fail on any supply pin that is not on a supply net of its kind
+# Check the supply pin connections
 proc check_supply_pins {} {
   set block [ord::get_db_block]
   set open {}
@@ -135,7 +137,7 @@ proc check_grid {nets args} {
   }
 }
 
-# Write the worst setup paths as one line each: slack, stages, start and end
+# Summarize the worst setup paths
 proc report_path_summary {report_file count} {
   set stream [open $report_file w]
   puts $stream [format "%-9s %-6s %-50s %s" "slack_ps" "stages" "startpoint" "endpoint"]
@@ -154,7 +156,7 @@ proc report_path_summary {report_file count} {
   close $stream
 }
 
-# Sum the area of macros, taps and other cells in um2
+# Sum the area by cell kind
 proc area_by_kind {tap_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -173,7 +175,7 @@ proc area_by_kind {tap_master} {
   return $areas
 }
 
-# Count the entries of a router report, none if the file was not written
+# Count router report entries
 proc count_report_violations {report_file} {
   if {![file exists $report_file]} {
     return 0

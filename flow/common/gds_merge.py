@@ -14,7 +14,7 @@ def fail(message):
     sys.exit(1)
 
 
-# Read the DEF with the kit's layer map and the LEFs given here
+# Read the DEF
 # in_def, out_gds, tech_file, lef_files and cell_gds come from klayout -rd.
 # The LEF paths inside the .lyt count from the DEF's folder, so they are
 # replaced by absolute ones to keep the vias.
@@ -30,7 +30,7 @@ top = layout.top_cell()
 if top is None:
     fail("the DEF gave no top cell")
 
-# Put the kit's cell layouts in place of the LEF views
+# Replace LEF views by cell layouts
 gds_options = pya.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 drawn = set()
@@ -41,18 +41,19 @@ for path in cell_gds.split():
     drawn.update(cell.name for cell in library.each_cell())
     layout.read(path, gds_options)
 
-# Drop the library cells that the design does not use
+# Drop unused library cells
 for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     cell.prune_cell()
 
-# Name the cells that keep their LEF view, such as SRAMs without layout
+# List the cells left as LEF views
+# These are cells without a layout, such as the SRAMs.
 # Vias come from the DEF itself and are left out of the list.
 used = set(layout.cell(index).name for index in top.each_child_cell())
 used = set(name for name in used if not name.upper().startswith("VIA"))
 abstract = sorted(used - drawn)
 print(f"Cells kept as LEF views: {', '.join(abstract) if abstract else 'none'}", flush=True)
 
-# Copy the top's pin shapes onto the drawn metal
+# Copy pin shapes onto drawn metal
 # The DEF reader puts block pins on the pin datatype only, which the DRC deck
 # and a parent's router do not read as metal.
 copied = 0

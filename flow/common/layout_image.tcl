@@ -5,7 +5,8 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Drop the supply wires and pins from this session, since they cover the cells
+# Drop the supply nets from this session
+# They would cover the cells.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach wire [$net getSWires] {

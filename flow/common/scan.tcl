@@ -1,6 +1,6 @@
 # Scan insertion by odb
 
-# Replace each mapped flop by its scan twin, keeping name and nets
+# Swap flops for scan flops
 proc swap_scan_flops {flop_map enable_port} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -48,7 +48,7 @@ proc swap_scan_flops {flop_map enable_port} {
   return $swapped
 }
 
-# Return the net of a port, making one if the port drives nothing yet
+# Get or make a port's net
 proc scan_port_net {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -63,7 +63,7 @@ proc scan_port_net {port_name} {
   return $net
 }
 
-# Free an output port from its constant driver and give it a net of its own
+# Free a tied-off output port
 proc scan_free_output {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -136,7 +136,7 @@ proc stitch_scan_chains {scan_masters chain_count in_port out_port band_height} 
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
 
-    # Connect scan_in, each flop's QN to the next SI, and the last QN to scan_out
+    # Connect the chain through QN
     set net [scan_port_net "${in_port}\[$chain\]"]
     foreach entry $keyed {
       set inst [lindex $entry 0]

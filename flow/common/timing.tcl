@@ -1,6 +1,6 @@
 # Corner timing
 
-# Read every corner's Liberty, each under its own corner name
+# Read the corner libraries
 proc read_corners {corners} {
   define_corners {*}$corners
   foreach corner $corners {
@@ -21,7 +21,7 @@ proc corner_slacks {corners} {
   return $slacks
 }
 
-# Print and write one line of slacks per corner
+# Report slacks per corner
 proc write_corner_slacks {stream stage slacks} {
   dict for {corner values} $slacks {
     lassign $values setup_wns setup_tns hold_wns hold_tns

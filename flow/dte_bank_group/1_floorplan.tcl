@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the area and the macro row
+# Size the core
 # The core is solved for the die aspect, margins included. Each pin channel
 # keeps at least channel_row_width of rows inside its halos, plus two sites
 # for the rounding of the halos to the site grid.
@@ -64,8 +64,9 @@ if {[llength $frozen_die] == 2} {
   }
 }
 
-# Widen the channels to fill the core, so that the SRAM row ends flush with
-# both core edges, where a narrow strip of rows would get no taps.
+# Widen the channels to fill the core
+# The SRAM row then ends flush with both core edges, where a narrow strip of
+# rows would get no taps.
 set core_sites [expr {int(round($core_width / $site_width))}]
 set gap_sites [expr {int(ceil($macro_gap / $site_width))}]
 set channel_sites [expr {($core_sites - $macro_sites - ($bank_count - 1) * $gap_sites) / $bank_count}]
@@ -94,7 +95,7 @@ initialize_floorplan -site $site_name \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
-# Find each bank's SRAM pair by master and bank index
+# Find each bank's SRAM pair
 array set data_sram {}
 array set ecc_sram {}
 foreach inst [$block getInsts] {
@@ -249,7 +250,8 @@ foreach {net kind pattern} $supply_nets {
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the grid with M5 and M6 straps as the block's supply pins
+# Build the power grid
+# The M5 and M6 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins {M5 M6}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -260,8 +262,8 @@ add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The SRAM grid has no halo, so that the core straps still reach the rails
-# beside each SRAM.
+# Leave the SRAM grid without a halo
+# The core straps then still reach the rails beside each SRAM.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $data_master $ecc_master] \
   -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
@@ -269,7 +271,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
-# Report the outline and the room left for hold buffers
+# Report outline and hold-buffer room
 set tap_area [dict get [area_by_kind $tap_master] taps]
 set hold_master [[ord::get_db] findMaster $hold_buffer_master]
 set hold_area [expr {double([$hold_master getWidth]) * [$hold_master getHeight] / $dbu / $dbu}]

@@ -27,7 +27,7 @@ foreach {flop scan_flop} $scan_flop_map {
 }
 set chain_lengths [stitch_scan_chains $scan_masters $scan_chain_count scan_in scan_out $scan_band_height]
 
-# Buffer the inputs that meet logic rather than a register
+# Buffer inputs that feed logic
 # Each such port gets a buffer of its own, so that the top sees one pin load
 # and the partition's own fanout is repaired behind it. The buffers are kept
 # from later repair, which otherwise removes some of them again.
@@ -82,7 +82,7 @@ report_path_summary $reports/3_place_paths.rpt 50
 report_design_area > $reports/3_place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 
-# Count the loads left on the scan_en port, and the clock gates
+# Count scan_en loads and clock gates
 set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 set clock_gates 0
 foreach inst [$block getInsts] {
@@ -120,7 +120,7 @@ check_supply_pins
 check_grid {VDD VSS}
 end_guards
 
-# Write the placed design and its netlist with scan
+# Write the placed design
 write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog -remove_cells [list $tap_master] $results/3_place.v

@@ -8,7 +8,7 @@ set results $::env(BG_RESULTS)
 set reports $results/reports
 file mkdir $reports
 
-# Read the placement at the slow and fast corners
+# Read the placement at both corners
 read_corners $timing_corners
 read_db $results/3_place.odb
 read_sdc_strict $::env(BG_SDC)
@@ -46,7 +46,7 @@ unset_dont_use [lsort -unique [concat $clock_root_buffer $clock_buffers $sram_cl
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size
 
-# Collect the ungated nets of the tree below its root
+# Collect the ungated tree nets
 # Nets behind a clock gate are left out, because the SRAMs take the free clock.
 set free_nets [list $clock_net]
 for {set index 0} {$index < [llength $free_nets]} {incr index} {
@@ -63,7 +63,7 @@ for {set index 0} {$index < [llength $free_nets]} {incr index} {
 }
 set free_nets [lrange $free_nets 1 end]
 
-# Hang each SRAM on the register tree through a buffer of its own
+# Hang each SRAM on the register tree
 # The ungated registers lie some 90 um from the SRAM clock pins, which sit at
 # the far edge, and a buffer with that wire and the 25 fF pin takes about
 # 100 ps at SS. Each SRAM therefore gets a strong buffer on the closest tree
@@ -114,7 +114,7 @@ foreach pin $sram_clock_pins {
     [expr {double($best_distance) / $dbu}]]
 }
 
-# Legalize the tree buffers and bar them from repair again
+# Legalize and bar the tree buffers
 estimate_parasitics -placement
 detailed_placement
 set_dont_use $dont_use_cells
@@ -149,8 +149,8 @@ foreach corner $timing_corners {
     $corner $flop_min $flop_max $sram_min $sram_max $spread]
   puts $line
   puts $stream $line
-  # The budget is judged again on the routed block, so a miss here is reported
-  # and does not stop the stage.
+  # Report a miss here without stopping the stage, because the budget is
+  # judged again on the routed block.
   if {$corner eq [lindex $timing_corners 0]} {
     set insertion [expr {max($flop_max, $sram_max)}]
     set verdict [expr {$insertion > $insertion_budget ? "over" : "within"}]

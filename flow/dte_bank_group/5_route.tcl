@@ -8,7 +8,7 @@ set results $::env(BG_RESULTS)
 set reports $results/reports
 file mkdir $reports
 
-# Read the clock tree at the slow and fast corners
+# Read the tree at both corners
 read_corners $timing_corners
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
@@ -51,7 +51,7 @@ set global_after [corner_slacks $timing_corners]
 check_placement -verbose
 global_connect
 
-# Stop before detailed routing if setup is far from met
+# Stop early on a far setup miss
 lassign [dict get $global_after [lindex $timing_corners 0]] setup_wns
 if {$setup_wns < $route_setup_floor} {
   error [format "setup WNS %.1f ps after global routing is below %.1f ps, so detailed routing is not started" \
@@ -65,8 +65,9 @@ detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer [linde
 set drc_count [count_report_violations $reports/5_route_drc.rpt]
 set antenna_count [check_antennas -report_file $reports/5_route_antenna.rpt]
 
-# Write the routed database before extraction, which drops the router's patches
-# It takes its stage name only once the checks below pass.
+# Write the routed database before extraction
+# Extraction drops the router's patches. The file takes its stage name only
+# once the checks below pass.
 write_db $results/5_route_unchecked.odb
 
 # Time the routed design on extracted parasitics

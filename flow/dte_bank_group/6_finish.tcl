@@ -8,7 +8,7 @@ set results $::env(BG_RESULTS)
 set reports $results/reports
 file mkdir $reports
 
-# Read the routed design at the slow and fast corners
+# Read the routed design at both corners
 read_corners $timing_corners
 read_db $results/5_route.odb
 set ::clock_tree_built 1
@@ -22,13 +22,13 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Check the wiring once more with the fill in place
+# Check the wiring with fill
 file delete $reports/6_finish_drc.rpt
 detailed_route -check_only -output_drc $reports/6_finish_drc.rpt
 set drc_count [count_report_violations $reports/6_finish_drc.rpt]
 set antenna_count [check_antennas -report_file $reports/6_finish_antenna.rpt]
 
-# Write the final database, DEF and netlist ahead of extraction
+# Write the final views before extraction
 write_db $results/6_final_unchecked.odb
 write_def $results/6_final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $results/6_final.v

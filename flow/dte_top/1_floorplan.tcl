@@ -35,7 +35,7 @@ proc port_bits {name} {
     return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
 }
 
-# Place pins one after another along an edge, every step microns
+# Place a row of pins
 proc place_pin_row {pins layer x y dx dy} {
     foreach pin $pins {
         place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
@@ -44,7 +44,7 @@ proc place_pin_row {pins layer x y dx dy} {
     }
 }
 
-# Read the kit, the partition abstract and the netlist
+# Read the kit, abstract and netlist
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -89,7 +89,7 @@ set spine_top [expr {$spine_bottom + $spine_height}]
 set upper_y [snap_up [expr {$spine_top + $partition_halo}] $row_height]
 set die_height [snap_up [expr {$upper_y + $partition_height + $edge_margin}] $row_height]
 
-# Keep partition origins on the sites and on the tracks of the partition pins
+# Align partition origins to sites and pin tracks
 foreach mterm [$partition getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} {
         set pin_layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
@@ -123,7 +123,8 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin $core_right $core_top] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Keep rows in the spine alone, so that channels and margins get no logic
+# Keep rows in the spine alone
+# Channels and margins get no logic.
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] < round($spine_bottom * $dbu) || [$box yMax] > round($spine_top * $dbu)} {
@@ -132,7 +133,8 @@ foreach row [$block getRows] {
 }
 puts "Rows kept in the spine: [llength [$block getRows]]"
 
-# Place the partitions by index: upper row 0 to 3, lower row 4 to 7 mirrored
+# Place the partitions
+# The upper row takes 0 to 3, and the lower row 4 to 7, mirrored.
 set placed 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} {
@@ -158,8 +160,8 @@ if {$placed != 2 * $columns} {
 }
 check_macros
 
-# Place the DFI pins on the west edge, grouped by byte lane for the PHY's slices
-# A phase word holds two beats of 40 bits, so byte lane k takes bits 8k to
+# Place the DFI pins on the west edge
+# They are grouped by byte lane for the PHY's slices. A phase word holds two beats of 40 bits, so byte lane k takes bits 8k to
 # 8k+7 of each beat, of the write and read data of both phases. South to
 # north: rst_n, lanes 0 and 1, the p0 command group, lane 2's write data, clk,
 # lane 2's read data, the p1 command group, lanes 3 and 4. That keeps clk at
@@ -204,7 +206,8 @@ if {$west_top > $spine_top || $west_bottom < $spine_bottom} {
     error "west pins span $west_bottom to $west_top um, outside the spine"
 }
 
-# Place register, backdoor and test pins on the north edge, centred on the die
+# Place the north pins
+# Register, backdoor and test pins are centred on the die.
 set north {}
 foreach port {reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata
               bd_req_valid bd_req_ready bd_req_write bd_req_addr bd_req_data

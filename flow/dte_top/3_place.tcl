@@ -7,7 +7,8 @@ source $flow_dir/../common/scan.tcl
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 
-# Stitch the scan flops of one clock into one chain, in bands along the spine
+# Stitch one clock's chain
+# It runs in bands along the spine.
 proc stitch_clock_chain {clock chain band_height} {
     set block [ord::get_db_block]
     set band [expr {round($band_height * [$block getDbUnitsPerMicron])}]
@@ -28,7 +29,7 @@ proc stitch_clock_chain {clock chain band_height} {
     set flops [lsort -integer -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
 
-    # Connect scan_in, each QN to the next SI, and the last QN to scan_out
+    # Connect the chain through QN
     set net [scan_port_net "scan_in\[$chain\]"]
     foreach entry $flops {
         set inst [lindex $entry 0]
@@ -48,7 +49,7 @@ proc stitch_clock_chain {clock chain band_height} {
     puts "Scan chain $chain on $clock: [llength $flops] flops"
 }
 
-# Read the kit, the partition's timing view and the floorplan
+# Read the kit, partition model and floorplan
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -70,7 +71,7 @@ set_opt_config -keep_port_buffers 1
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Place once without timing to find where the flops sit
+# Place once to find the flops
 global_placement -density $place_density
 
 # Stitch the top's own chains, one for each clock
@@ -126,7 +127,7 @@ if {$wns < $setup_goal_ps} {
 }
 end_guards
 
-# Save the placed design, its DEF and the netlist with scan
+# Save the placed design
 write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v

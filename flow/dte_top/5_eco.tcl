@@ -14,15 +14,15 @@ set reports $results/reports
 # extraction did.
 set eco_hold_margin 8
 
-# Repair the core clock's inputs as if data could come 25 ps earlier than
-# their budget says. Their budget counts from the mean clock arrival, which
-# the top's sign-off takes over the top's own registers and flat timing over
-# the partitions' registers too. Flat timing at FF put that mean about 20 ps
-# earlier and read -17.3 ps of hold on bd_req_data[96], where sign-off of
-# the top read 0.0 ps.
+# Add 25 ps of hold margin at the core clock's inputs
+# The repair takes their data as arriving 25 ps earlier than the budget says.
+# The budget counts from the mean clock arrival, which the top's sign-off
+# takes over the top's own registers and flat timing over the partitions'
+# registers too. Flat timing at FF put that mean about 20 ps earlier and read
+# -17.3 ps of hold on bd_req_data[96], where sign-off of the top read 0.0 ps.
 set eco_input_hold_extra 25
 
-# Read the routed design and time it on its extracted wires
+# Time the routed design on extracted wires
 read_top_design $results/5_route.odb 1
 set block [ord::get_db_block]
 proc extract_corners {results} {
@@ -96,7 +96,7 @@ if {$earliest ne {0.0000}} {
 }
 file delete $results/5_eco_constraints.sdc
 
-# Legalize the new cells while every old one stays where it is
+# Legalize only the new cells
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -110,8 +110,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Find the cells that are new, moved or resized, and destroy their nets' wires
-# Only these nets are routed again. Every other wire stays as the router drew it.
+# Unroute the nets of changed cells
+# Changed cells are new, moved or resized. Only their nets are routed again,
+# and every other wire stays as the router drew it.
 set changed_cells 0
 set touched [dict create]
 foreach inst [$block getInsts] {

@@ -10,7 +10,8 @@ set reports $results/reports
 # Read the design with its tree
 read_top_design $results/4_cts.odb 1
 
-# Route globally on M2 to M7, with the clock nets above the leaves on M5 to M7
+# Route globally
+# Signals use M2 to M7, and the clock nets above the leaves M5 to M7.
 # The partitions block M1 to M6 over their area, so east-west wires stay in
 # the spine and the north pins come down to it on M7.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
@@ -35,7 +36,7 @@ write_db $results/5_1_grt.odb
 
 # Route in detail and count what the router leaves
 # Keep signal wires off M1, where a patch beside a pin widens the M1 over the
-# pin's V0 and breaks V0.M1.AUX.3
+# pin's V0 and breaks V0.M1.AUX.3.
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -verbose 1
 set violations 0

@@ -18,7 +18,7 @@ check_macros
 check_supply_pins
 check_grid {VDD VSS}
 
-# Check that no cell has the name of a net
+# Check for cells named like nets
 # Verilator refuses such a netlist, so gate-level simulation could not read it.
 set net_names [dict create]
 foreach net [[ord::get_db_block] getNets] {
@@ -33,13 +33,15 @@ if {[llength $clashes] > 0} {
     guard_pass names "no cell has the name of a net"
 }
 
-# Write the final views before extraction, which drops the router's patches
+# Write the final views before extraction
+# Extraction drops the router's patches.
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 write_sdc $results/6_final.sdc
 
-# Extract the wires once, since the kit has one set of rules, and give each corner its copy
+# Extract once for both corners
+# The kit has one set of extraction rules.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner $corners {
     write_spef $results/6_final_$corner.spef
@@ -50,7 +52,7 @@ foreach corner $corners {
 report_stage 6_final $reports
 report_clock_insertion $reports/6_final_insertion.rpt
 
-# Hold the top's flops to the cap, and report the partition pins against the top's budget
+# Check insertion against the cap and budget
 # A budget miss is reported and does not stop the views of a layout whose
 # flops still meet the cap, because the budget is only the top's share of it.
 set budget_state [expr {$partition_insertion_max > $partition_pin_budget ? "missed" : "met"}]

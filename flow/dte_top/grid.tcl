@@ -20,7 +20,7 @@ proc partition_pin_centres {master layer_name} {
     return [lsort -real -index 1 $centres]
 }
 
-# Build the grid of the spine, the die and the partitions
+# Build the top's power grid
 proc build_power_grid {trunk_y {tolerance 0.01}} {
     global rail_layers rail_width spine_strap_layer spine_strap_width spine_strap_pitch
     global power_strap_width power_strap_pitches core_margin spine_cut_pitch spine_cut_rows upper_cut_pitch
@@ -95,9 +95,9 @@ proc build_power_grid {trunk_y {tolerance 0.01}} {
     add_pdn_connect -grid top -layers [list $spine_strap_layer M8] -cut_pitch $spine_cut_pitch -max_rows $spine_cut_rows
     add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
-    # Join each partition's pins to M9 over a band of M7 straps at the pins'
-    # middle, pairs of M7 straps across the rest, and an M8 strap over every
-    # pin, one grid per orientation
+    # Join each partition's pins to M9
+    # A band of M7 straps lies at the pins' middle, pairs of M7 straps across
+    # the rest, and an M8 strap over every pin, with one grid per orientation.
     set band_pitch [expr {2 * ($band_width + [dict get $band_cut_pitch spacing])}]
     set band_offset [expr {$pin_middle - $band_pairs * $band_pitch / 2.0 + $band_width / 2.0}]
     set pair_offset [expr {fmod($pin_middle + $m9_pitch / 2 - $band_pitch / 4, $m9_pitch)}]

@@ -37,8 +37,9 @@ read_spef -corner slow $results/6_final_slow.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Give every layer and cut its sheet or cut resistance in ohms, which the
-# solver reads from the technology, M8 and M9 at M7's sheet resistance
+# Set layer and cut resistances
+# The solver reads them from the technology. M8 and M9 take M7's sheet
+# resistance.
 set tech [ord::get_db_tech]
 dict for {layer_name ohms} $ir_layer_ohms {
     [$tech findLayer $layer_name] setResistance $ohms
@@ -72,7 +73,8 @@ proc m9_straps {net_name} {
     return $straps
 }
 
-# Place the bumps of each rail on a square grid, VSS half a pitch off VDD
+# Place the bumps
+# Each rail's bumps form a square grid, with VSS half a pitch off VDD.
 # Each bump moves sideways onto the nearest strap of its net, so that its
 # pad lies over that strap, and feeds the strap along the pad's length.
 set die [$block getDieArea]
@@ -120,7 +122,8 @@ foreach {net offset volts} [list VDD 0.0 $ir_supply VSS [expr {$bump_pitch / 2.0
 }
 close $toml
 
-# Hold the committed sources, which sign-off includes, to the ones just placed
+# Check the committed bump sources
+# Sign-off includes them, so they must match the ones just placed.
 set built [open $results/power_sources.toml]
 set committed_file $flow_dir/power_sources.toml
 if {![file exists $committed_file]} {
@@ -168,7 +171,7 @@ foreach net_name {VDD VSS} {
     $pin setPlacementStatus FIRM
 }
 
-# Solve each rail at the supply of the typical corner
+# Solve each rail at typical supply
 set_pdnsim_net_voltage -net VDD -voltage $ir_supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set stream [open $reports/6_final_ir.rpt w]

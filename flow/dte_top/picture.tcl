@@ -10,6 +10,6 @@ foreach lef $cell_lefs {
 read_lef $::env(PARTITION_LEF)
 read_def $::env(DEF)
 
-# Draw the whole die without the power grid, so that cells and pins show
+# Draw the die without the power grid
 save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
 puts "Picture written to $::env(PICTURE)"

@@ -18,7 +18,7 @@ for path in [tech, design] + lef_files + gds_files:
     if not os.path.isfile(path):
         fail("input " + path + " is missing")
 
-# Read the routed DEF with the platform's layer map and the LEF views
+# Read the routed DEF
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
@@ -38,14 +38,15 @@ for path in gds_files:
     library.read(path)
     library_cells.update(cell.name for cell in library.each_cell())
 
-# Rename the via cells that the DEF reader made, so that the partition's own
-# via cells of the same names cannot replace them
+# Rename the DEF's via cells
+# The partition's own via cells of the same names would replace them.
 for index in top_cell.each_child_cell():
     cell = layout.cell(index)
     if cell.name.startswith("VIA"):
         cell.name = top + "_" + cell.name
 
-# Empty the placed masters, so that only the GDS gives their layout
+# Empty the placed masters
+# Only the GDS then gives their layout.
 placed = set()
 missing = []
 for index in top_cell.each_child_cell():
@@ -58,7 +59,8 @@ for index in top_cell.each_child_cell():
 if missing:
     fail("%d placed masters are in no GDS, such as %s" % (len(missing), ", ".join(sorted(missing)[:5])))
 
-# Merge the cell libraries and the partition, each replacing the cells of its names
+# Merge the libraries and the partition
+# Each replaces the cells of its names.
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in gds_files:

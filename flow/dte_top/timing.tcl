@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 
-# Read the kit, the partition at the slow and fast corners, a stage and the constraints
+# Read a stage with libraries and constraints
 # Behind the tree the constraints are read with clock_tree_built set, so that
 # port budgets count from the mean arrival at the port registers.
 proc read_top_design {odb {tree_built 0}} {
@@ -41,7 +41,7 @@ proc read_top_design {odb {tree_built 0}} {
     }
 }
 
-# Return the late and early arrival of the rising clock edge at a pin
+# Return a pin's late and early clock arrival
 proc clock_arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -50,7 +50,7 @@ proc clock_arrival {pin corner} {
     return [list $late $early]
 }
 
-# Write the clk arrival at each partition clock pin and the spread over the top's flops
+# Report insertion at partition pins and top flops
 proc report_clock_insertion {report_file} {
     set stream [open $report_file w]
     foreach corner $::corners {
@@ -84,7 +84,7 @@ proc report_clock_insertion {report_file} {
         $::partition_insertion_max $::flop_insertion_max]
 }
 
-# Write a stage's timing at both corners and a one-line summary of each
+# Report a stage's timing
 proc report_stage {stage reports} {
     report_checks -path_delay max -group_path_count 20 -scenes slow -format full_clock_expanded \
         -fields {fanout cap slew} > $reports/${stage}_setup.rpt
