@@ -429,7 +429,8 @@ def check_partition(report, args, macros):
     abstract = read_lef(args.bg_lef, {})
     name = "dte_bank_group"
 
-    # Utilization at the floorplan, with taps and the scan netlist
+    # Utilization at the floorplan
+    # Taps and the scan netlist are counted.
     core = core_box(floorplan, macros)
     area = 0.0
     unknown = set()
@@ -461,7 +462,7 @@ def check_partition(report, args, macros):
                   abs(lef_height - (die[3] - die[1])) < TOLERANCE_UM,
                   f"abstract {lef_width} x {lef_height} um")
 
-    # SRAMs: inside the die, apart, upright along the far edge, pairs mirrored about their channel
+    # SRAM placement
     srams = {n: c for n, c in placed["components"].items() if c["master"] in (DATA_SRAM, ECC_SRAM)}
     problems = []
     boxes = {}
@@ -583,7 +584,7 @@ def check_top(report, args, macros):
     report.result("top.aspect", low <= aspect <= high,
                   f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, aspect {aspect:.3f}, limits {low} to {high}")
 
-    # Partitions: two rows of four, the lower row mirrored, all inside and apart
+    # Partition placement
     parts = {}
     for inst, component in design["components"].items():
         if component["master"] == partition_master:
@@ -713,7 +714,8 @@ def check_top(report, args, macros):
     else:
         report.result("top.clock_pin", False, "no clk or DFI pins")
 
-    # Scan: chains 0 to 7 through the partitions, the top's own by clock
+    # Scan chains
+    # Chains 0 to 7 run through the partitions, and the top's own chains go by clock.
     netlist = Netlist(design, macros)
     check_chains(report, "top", netlist, range(TOP_CHAINS), TOP_OWN_CHAINS)
     check_scan_enable(report, "top", netlist)

@@ -9,7 +9,7 @@ failures=""
 mkdir -p build/ci
 checks="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 
-# Report a finished step from its log and exit status
+# Report a finished step
 report() {
     local name=$1 status=$2 seconds=$3
     local log=build/ci/$name.log
@@ -35,7 +35,7 @@ step() {
     report "$name" $? $((SECONDS - start))
 }
 
-# Start one step in the background, for finish to collect
+# Start a background step
 declare -A started
 begin() {
     local name=$1
@@ -58,7 +58,7 @@ finish() {
 step designs bash -c 'make designs && git diff --exit-code -- designs'
 step lock signoff lock
 
-# Start the function checks of both levels beside the flow
+# Start the function checks
 rm -f build/ci/*.status
 begin function-top make signoff-function-top FUNCTION_CHECKS="$checks"
 begin function-bg make signoff-function-bg FUNCTION_CHECKS="$checks"

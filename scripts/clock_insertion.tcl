@@ -11,7 +11,7 @@ if {$parasitics eq "none"} {
   puts "clock insertion: TRIAL, clocks propagated over nets without parasitics"
 }
 
-# Collect the flop and SRAM clock pins of the core clock
+# Collect the core clock's sinks
 # Leave out any cell with a clock on an output, because clock gates pass the
 # clock on and are no sinks.
 set sinks {}

@@ -58,7 +58,8 @@ def main():
         "lineage": {"kind": "own", "documents": []},
     }
 
-    # Describe the partition, tested where it stands in the top's testbench
+    # Describe the partition
+    # It is tested where it stands in the top's testbench.
     partition = {
         "generated": NOTE,
         "top": "dte_bank_group",

@@ -23,7 +23,7 @@ def read_trace(path):
             elif words[0] == "$enddefinitions":
                 break
 
-        # Pick the DUT clock, the DFI valids and each data SRAM's enables
+        # Pick the watched signals
         clock = None
         valids = set()
         enables = {}
@@ -43,7 +43,8 @@ def read_trace(path):
             raise SystemExit(f"launch_to_beat: {path} lacks the DUT clock or the two DFI read valids")
         watched = {clock} | valids | {code for pins in srams.values() for code in pins.values()}
 
-        # Replay the value changes, sampling inputs before each rising edge
+        # Replay the value changes
+        # Inputs are sampled before each rising edge.
         value = {code: "x" for code in watched}
         before = dict(value)
         edge = 0
@@ -80,7 +81,8 @@ def main():
     reads, beats = read_trace(args.trace)
     print(f"launch_to_beat: {len(reads)} data SRAMs, {len(beats)} bursts at the DFI")
 
-    # Pair each burst's first SRAM read with the next first beat, oldest first
+    # Pair launches with first beats
+    # Each burst's first SRAM read takes the next first beat, oldest first.
     launches = []
     for scope, edges in reads.items():
         for index, edge in enumerate(edges):

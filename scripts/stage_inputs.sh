@@ -13,7 +13,7 @@ mkdir -p "$(dirname "$stamp")"
 fresh="$stamp.new.$$"
 trap 'rm -f "$fresh"' EXIT
 
-# Hash the settings and the files, in the order given
+# Hash the settings and files
 : > "$fresh"
 count=0
 while [ $# -gt 0 ]; do
@@ -35,8 +35,8 @@ while [ $# -gt 0 ]; do
     esac
 done
 
-# Replace the stamp only when it changed, so that its date moves with the
-# content of the inputs and never with their dates alone
+# Replace the stamp only when it changed
+# Its date then moves with the content of the inputs, never with their dates alone.
 if [ -f "$stamp" ] && cmp -s "$fresh" "$stamp"; then
     exit 0
 fi

@@ -39,8 +39,9 @@ if {$corner ni {SS FF TT}} {
 }
 puts "partition ports: corner $corner, $netlist, $spef, $sdc_file"
 
-# Read the kit's abstracts, so that the SRAMs are known as macros
-# The reference register is then chosen without the SRAMs, as in sign-off.
+# Read the kit's abstracts
+# The SRAMs are then known as macros, so the reference register is chosen
+# without them, as in sign-off.
 set lef_dir $platform/lef
 read_lef [required_file $lef_dir/asap7_tech_1x_201209.lef]
 foreach flavor {R L SL} {

@@ -87,7 +87,7 @@ foreach instance $partition_instances {
   puts [format "port budgets: %-9s %10.1f %10.1f %10.1f %10.1f" $instance $early $late [expr {($early + $late) / 2}] $mean]
 }
 
-# Leaf pins and top ports on the net of a partition pin, across the hierarchy
+# Pins on a partition pin's net, across the hierarchy
 proc connected_pins {pin} {
   set pins {}
   set iterator [$pin connected_pin_iterator]
@@ -105,8 +105,8 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e6}
 }
 
-# Top's need at one partition pin, in the budget's terms, and the worst flat slack through it
-# An input needs its latest arrival at the loads behind the pin, less the
+# Top's need at one partition pin
+# It is returned with the worst flat slack through the pin. An input needs its latest arrival at the loads behind the pin, less the
 # reference. An output needs the period, less the uncertainty, less the time
 # from the reference to the pin's required time, which is the driver's
 # arrival plus the worst slack of the top's loads on the same edge. The
@@ -232,7 +232,7 @@ foreach {direction pattern} $port_groups {
   lappend table [list $pattern $direction $count {*}$worst $worst_slack $row]
 }
 
-# Print the groups with the flat slack at the worst pin and the worst in the group
+# Print the group table
 # The scan ports carry no data in this mode and come last, apart.
 set scan_lines {}
 puts [format "port budgets: %-13s %-4s %5s %10s  %-20s %-6s %9s %9s" group dir pins "need (ps)" "worst pin" "in" "slack" "worst"]

@@ -1,6 +1,7 @@
 # Partition port groups
 
-# Direction and name pattern of each interface group, as the constraints group them
+# Interface groups
+# They follow the grouping of the constraints.
 set port_groups {
   input cmd*
   input launch_valid

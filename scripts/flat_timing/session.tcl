@@ -89,7 +89,7 @@ if {[llength $partition_instances] != 8} {
   exit 1
 }
 
-# Read the parasitics of the top and of each placement of the partition
+# Read the top's and each placement's parasitics
 if {$parasitics eq "extracted"} {
   set top_spef [required_file [required_setting FLAT_TOP_SPEF]]
   set partition_spef [required_file [required_setting FLAT_PARTITION_SPEF]]

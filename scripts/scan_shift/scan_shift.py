@@ -259,9 +259,10 @@ def main():
         print(f"scan shift: read {path} ({os.path.getsize(path)} bytes, "
               f"{time.strftime('%Y-%m-%d %H:%M', time.localtime(os.path.getmtime(path)))})")
 
-    # Copy the netlists, so that the trace and the simulation read the same text
-    # even while a flow writes the originals again. Fill, decap and tap cells
-    # are left out of the copies, since they have no pins.
+    # Copy the netlists
+    # The trace and the simulation then read the same text, even while a flow
+    # writes the originals again. Fill, decap and tap cells are left out of the
+    # copies, since they have no pins.
     copies = []
     for index, path in enumerate(options.netlist):
         copy = os.path.join(options.out, f"netlist_{index}_{os.path.basename(path)}")

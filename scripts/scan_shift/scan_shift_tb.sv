@@ -24,7 +24,7 @@ module scan_shift_tb;
   // Shift clock, 10 ns
   always #5 shift_clk = ~shift_clk;
 
-  // Count mismatches of one chain against a delay and an inversion
+  // Count a chain's mismatches
   function automatic int mismatches(int chain, int delay, int parity);
     int count = 0;
     for (int cycle = delay; cycle < CYCLES; cycle++) begin
@@ -34,7 +34,7 @@ module scan_shift_tb;
     return count;
   endfunction
 
-  // Find the delay and inversion that the chain shows, if any
+  // Find the chain's delay and inversion
   function automatic string observed(int chain);
     for (int delay = 1; delay < CYCLES - 64; delay++) begin
       for (int parity = 0; parity < 2; parity++) begin
@@ -54,7 +54,8 @@ module scan_shift_tb;
     $readmemh(expect_file, expected);
     $display("scan shift: %0d chains, %0d shift cycles", CHAINS, CYCLES);
 
-    // Shift a random pattern, sampling each output before the edge
+    // Shift a random pattern
+    // Each output is sampled before the edge.
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge shift_clk);
       seen[cycle] = scan_out;
@@ -65,7 +66,7 @@ module scan_shift_tb;
         $display("scan shift: %0d cycles shifted", cycle);
     end
 
-    // Compare each chain with its traced length and inversion
+    // Compare with the traced chains
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int length = int'(expected[2 * chain]);
       automatic int parity = int'(expected[2 * chain + 1]);

@@ -55,7 +55,7 @@ module xcheck_tb;
   int cycle = 0;
   bit watching = 1'b0;
 
-  // Output checks, each with its count of unknown samples and the first one
+  // Output checks and their counts
   typedef enum int {
     VALID_P0, VALID_P1, REQ_READY, RSP_VALID, REG_ACK, DATA_P0, DATA_P1, RSP_DATA, REG_DATA, OUTPUT_CHECKS
   } output_check_t;
@@ -94,7 +94,8 @@ module xcheck_tb;
     end
   endtask
 
-  // Watch the control outputs, and the data outputs while their valid is low
+  // Watch the outputs for unknowns
+  // Data outputs count only while their valid is low.
   always @(negedge clk) begin
     if (watching) begin
       sample(VALID_P0, 1'b1, $isunknown(dfi_rddata_valid_p0));
