@@ -41,8 +41,9 @@ if {$defines ne "none"} {
 }
 read_rtl -top $top -ignore_assertions {*}$rtl_options $sources
 
-# Keep every register of the source under its own name and polarity, so that
-# the sign-off RTL check can pair them one to one.
+# Keep the registers as written
+# Every register keeps its name and polarity, so that the sign-off RTL check
+# can pair them one to one.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

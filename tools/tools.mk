@@ -13,5 +13,5 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 # Run the synthesis script, with its SYNTH_* settings in the environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-# Version line, kept in the stamps of the synthesis stages
+# Synthesis version for stage stamps
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
