@@ -45,7 +45,8 @@ input_ns = [0.0, 0.454]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# List bd_req_ready and cfg_rdata ahead of the inputs that share their prefix
+# List bd_req_ready and cfg_rdata first
+# They share a prefix with inputs.
 [[timing.port]]
 name = "bd_req_ready"
 modes = ["func"]
