@@ -40,8 +40,9 @@ set target_utilization 0.54
 # clear of its upper limit. The SRAM row and its channels then fill the width.
 set target_aspect 1.22
 set aspect_range {1.2 1.6}
-# Hold the die to the outline frozen with the RTL, since the top's columns and
-# power grid are built on it and a change of constraints moves the cell area
+# Hold the die to the outline frozen with the RTL
+# The top's columns and power grid are built on it, and a change of
+# constraints moves the cell area.
 set frozen_die {164.214 134.46}
 set core_margin 2.16
 set bank_count 4

@@ -75,8 +75,9 @@ proc build_power_grid {trunk_y {tolerance 0.01}} {
     set m8_offset [expr {fmod($trunk_y + $m8_pitch / 4 - $core_margin, $m8_pitch / 2)}]
     add_pdn_stripe -grid top -layer M8 -width $power_strap_width -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
 
-    # Set M9 so that each partition's pin middle lies halfway between a VDD
-    # and a VSS strap, because sign-off draws a partition's current there
+    # Centre M9 pairs on the partition pins
+    # Each partition's pin middle lies halfway between a VDD and a VSS strap,
+    # because sign-off draws a partition's current there.
     set m9_pitch [dict get $power_strap_pitches M9]
     set first_middle [expr {[lindex $partition_x 0] + $pin_middle}]
     foreach left $partition_x {
@@ -88,8 +89,8 @@ proc build_power_grid {trunk_y {tolerance 0.01}} {
     set m9_offset [expr {fmod($first_middle - $m9_pitch / 4 - $core_margin, $m9_pitch / 2)}]
     add_pdn_stripe -grid top -layer M9 -width $power_strap_width -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 
-    # Space the cuts of every via from M5 up, because the grid's default
-    # arrays there break the kit's width and cut spacing rules
+    # Space the via cuts from M5 up
+    # The grid's default arrays there break the kit's width and cut spacing rules.
     add_pdn_connect -grid top -layers [lrange $rail_layers 0 1]
     add_pdn_connect -grid top -layers [list [lindex $rail_layers end] $spine_strap_layer]
     add_pdn_connect -grid top -layers [list $spine_strap_layer M8] -cut_pitch $spine_cut_pitch -max_rows $spine_cut_rows

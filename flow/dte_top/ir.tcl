@@ -7,8 +7,8 @@ source $flow_dir/timing.tcl
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 
-# Keep each partition's supply pins on their top layer alone, since sign-off
-# feeds a block over those and draws its current at each pin's middle
+# Keep partition supply pins on their top layer
+# Sign-off feeds a block over those and draws its current at each pin's middle.
 set partition_lef $results/ir_partition.lef
 set source_stream [open $::env(PARTITION_LEF)]
 set lef_stream [open $partition_lef w]

@@ -62,9 +62,9 @@ set rail_layers {M1 M2}
 set rail_width 0.018
 set spine_strap_layer M5
 
-# Give the spine wide straps at half the usual pitch, because its logic
-# draws most of its current near the die centre, where straps of 0.12 um
-# every 10.8 um dropped over 6% in the static IR estimate
+# Give the spine wide straps at half the usual pitch
+# Its logic draws most of its current near the die centre, where straps of
+# 0.12 um every 10.8 um dropped over 6% in the static IR estimate.
 set spine_strap_width 0.312
 set spine_strap_pitch 5.4
 set power_layers {M8 M9}
@@ -76,8 +76,8 @@ set power_strap_width 1.92
 set power_strap_pitches {M8 10.8 M9 10.908}
 set upper_cut_pitch 0.114
 
-# Keep the spine's M5 to M8 stacks to four rows of cuts, so that their M6 and
-# M7 pads stay under the kit's 0.64 um maximum width
+# Keep the spine's M5 to M8 stacks to four rows of cuts
+# Their M6 and M7 pads then stay under the kit's 0.64 um maximum width.
 set spine_cut_pitch 0.114
 set spine_cut_rows 4
 
@@ -124,17 +124,18 @@ set clock_max_skew 30
 set partition_pin_budget 300
 set insertion_cap 590
 
-# Aim at 50 ps of clock slew at the slow corner, so that the typical corner
-# stays well under its 60 ps limit
+# Aim at 50 ps of clock slew at the slow corner
+# The typical corner then stays well under its 60 ps limit.
 set clock_max_slew 50
 
-# Keep 20 ps of hold in hand on estimated wires, since extraction took up to
-# 11 ps of a 10 ps margin at the fast corner
+# Keep 20 ps of hold in hand on estimated wires
+# Extraction took up to 11 ps of a 10 ps margin at the fast corner.
 set hold_margin 20
 
-# Aim setup repair 40 ps past zero, because sign-off's extraction puts the
-# mean clock arrival, from which port budgets count, about 35 ps later than
-# the flow does, and the backdoor inputs missed by 27 ps at zero
+# Aim setup repair 40 ps past zero
+# Sign-off's extraction puts the mean clock arrival, from which port budgets
+# count, about 35 ps later than the flow does, and the backdoor inputs missed
+# by 27 ps at zero.
 set setup_margin 40
 set enable_slew_margin 20
 

@@ -32,8 +32,9 @@ proc read_top_design {odb {tree_built 0}} {
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_layers
     set ::clock_tree_built $tree_built
 
-    # Time the design once first, so that the messages of the libraries and
-    # of the partition's model come ahead of the constraints' own check
+    # Time the design once first
+    # The messages of the libraries and of the partition's model then come
+    # ahead of the constraints' own check.
     worst_slack -max
     read_sdc_strict $::env(TOP_SDC)
     if {$tree_built} {
