@@ -192,8 +192,9 @@ module xcheck_tb;
   initial begin
     $display("xcheck: both resets low for %0d core cycles, clocks running, every register from X", RESET_CYCLES);
 
-    // Hold both resets, watching from halfway through, then release each at a
-    // falling edge of its clock
+    // Hold both resets, then release each
+    // Watching starts halfway through, and each reset is released at a falling
+    // edge of its clock.
     repeat (RESET_CYCLES / 2) @(negedge clk);
     watching = 1'b1;
     $display("xcheck: cycle %0d: watching the outputs", cycle);
