@@ -40,65 +40,65 @@ set outside [at_mean_arrival clk]
 
 # Command lanes
 set command_inputs [get_ports -filter "direction == input" cmd*]
-set_input_delay {*}$outside -max 496 $command_inputs
+set_input_delay {*}$outside -max 527 $command_inputs
 set_input_delay {*}$outside -min 0 $command_inputs
 
 # Read launch
 set launch_input [get_ports launch_valid]
-set_input_delay {*}$outside -max 493 $launch_input
+set_input_delay {*}$outside -max 477 $launch_input
 set_input_delay {*}$outside -min 0 $launch_input
 
 # Write data
 set write_inputs [get_ports -filter "direction == input" wr_*]
-set_input_delay {*}$outside -max 454 $write_inputs
+set_input_delay {*}$outside -max 522 $write_inputs
 set_input_delay {*}$outside -min 0 $write_inputs
 
 # Backdoor requests
 set backdoor_inputs [get_ports -filter "direction == input" bd_req_*]
-set_input_delay {*}$outside -max 560 $backdoor_inputs
+set_input_delay {*}$outside -max 598 $backdoor_inputs
 set_input_delay {*}$outside -min 0 $backdoor_inputs
 
 # Configuration writes
 set config_inputs [get_ports -filter "direction == input" cfg_*]
-set_input_delay {*}$outside -max 522 $config_inputs
+set_input_delay {*}$outside -max 524 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 
 # Reset
 set reset_input [get_ports rst_n]
-set_input_delay {*}$outside -max 414 $reset_input
+set_input_delay {*}$outside -max 415 $reset_input
 set_input_delay {*}$outside -min 0 $reset_input
 
 # Read data
 set read_outputs [get_ports -filter "direction == output" rd_*]
-set_output_delay {*}$outside -max 351 $read_outputs
+set_output_delay {*}$outside -max 355 $read_outputs
 set_output_delay {*}$outside -min 0 $read_outputs
 
 # Backdoor ready
 set ready_output [get_ports bd_req_ready]
-set_output_delay {*}$outside -max 455 $ready_output
+set_output_delay {*}$outside -max 496 $ready_output
 set_output_delay {*}$outside -min 0 $ready_output
 
 # Backdoor responses
 set response_outputs [get_ports -filter "direction == output" bd_rsp_*]
-set_output_delay {*}$outside -max 665 $response_outputs
+set_output_delay {*}$outside -max 655 $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
 # Configuration reads
 set config_outputs [get_ports -filter "direction == output" cfg_rdata*]
-set_output_delay {*}$outside -max 600 $config_outputs
+set_output_delay {*}$outside -max 616 $config_outputs
 set_output_delay {*}$outside -min 0 $config_outputs
 
 # Violations
 set violation_outputs [get_ports -filter "direction == output" viol_*]
-set_output_delay {*}$outside -max 694 $violation_outputs
+set_output_delay {*}$outside -max 687 $violation_outputs
 set_output_delay {*}$outside -min 0 $violation_outputs
 
 # Scan ports
 # Budget them from their own need in the same way, although they carry no
 # data in this mode.
 set scan_inputs [get_ports -filter "direction == input" scan_in*]
-set_input_delay {*}$outside -max 492 $scan_inputs
+set_input_delay {*}$outside -max 462 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set scan_outputs [get_ports -filter "direction == output" scan_out*]
-set_output_delay {*}$outside -max 511 $scan_outputs
+set_output_delay {*}$outside -max 539 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

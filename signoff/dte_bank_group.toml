@@ -27,21 +27,21 @@ load_ff = 5.0
 [[timing.port]]
 name = "cmd*"
 modes = ["func"]
-input_ns = [0.0, 0.496]
+input_ns = [0.0, 0.527]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "launch_valid"
 modes = ["func"]
-input_ns = [0.0, 0.493]
+input_ns = [0.0, 0.477]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 0.454]
+input_ns = [0.0, 0.522]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -50,70 +50,70 @@ load_ff = 5.0
 [[timing.port]]
 name = "bd_req_ready"
 modes = ["func"]
-output_ns = [0.0, 0.455]
+output_ns = [0.0, 0.496]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "bd_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.560]
+input_ns = [0.0, 0.598]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "cfg_rdata"
 modes = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.616]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.522]
+input_ns = [0.0, 0.524]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.414]
+input_ns = [0.0, 0.415]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rd_*"
 modes = ["func"]
-output_ns = [0.0, 0.351]
+output_ns = [0.0, 0.355]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "bd_rsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.665]
+output_ns = [0.0, 0.655]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "viol_*"
 modes = ["func"]
-output_ns = [0.0, 0.694]
+output_ns = [0.0, 0.687]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.492]
+input_ns = [0.0, 0.462]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.511]
+output_ns = [0.0, 0.539]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
