@@ -697,3 +697,68 @@ four credits per partition.
 At the top, the word whose first phase is sampled at edge *e* reaches the
 partition port register at edge *e* + 4, and a backdoor request that transfers
 at edge *b* reaches it at edge *b* + 4.
+
+Testbench
+---------
+
+The testbench drives ``dte_top`` at its ports and compares every DFI read
+phase, backdoor response, register read and log entry with the reference
+model in every cycle. A read phase must be valid exactly at the nCK that the
+model gives (the command's nCK plus CL) and carry the model's data, so every
+beat of every read is checked at exactly CL. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL``. You build and run all of them in Verilator
+with ``make bench``, and in the simulator with ``make bench-sim``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - sustained mixed traffic with backdoor reads and ``bd_rsp_ready`` low a
+       quarter of the time; its activity gives the power figure
+   * - ``throughput``
+     - reads only, writes only and a mixed stream of 256 bursts each across
+       all bank groups, each timed at the DFI over its steady part
+   * - ``cl_backdoor``
+     - reads of all 32 banks at CL 32 with error injection, while
+       ``bd_req_valid`` is high in every cycle
+   * - ``registers``
+     - the register map, mode registers, and test mode
+   * - ``timing``, ``refresh``
+     - every timing rule of the partitions and the top, refresh and RFM
+   * - ``writes``, ``windows``
+     - write data timing and masks, and the window table at every entry
+   * - ``hazards``, ``cases``, ``log_hold``
+     - commands that share a cycle, bank or SRAM word, and the violation log
+       when it fills
+   * - ``resets``
+     - each reset alone in mid-traffic, and an access in the first cycle
+       after each reset ends
+
+The acceptance items of the statement of work are shown by these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+     - Pass condition
+   * - every bank returns read data at exactly CL, at CL 32, under full
+       backdoor load
+     - ``cl_backdoor``
+     - at least two window reads of each of the 32 banks, and no cycle of the
+       reads without a backdoor request
+   * - one burst every 4 cycles for reads, writes and mixed traffic
+     - ``throughput``
+     - ``FIGURE burst_interval_cycles_read``, ``_write`` and ``_mixed`` each
+       at most 4.02
+   * - each reset alone, in mid-traffic, with an access in the first cycle
+       after it
+     - ``resets``
+     - an MRR at edge *E* + 6 returns its data, one at *E* + 5 is ignored,
+       and a register write held from the release of ``reg_rst_n`` is
+       acknowledged and reads back
+   * - launch to first beat, equal for all 32 banks
+     - ``launch``, with ``make launch-to-beat``
+     - at most 9 cycles in every bank, measured on a trace of the run
