@@ -9,20 +9,46 @@ on the north edge. Inside, eight copies of the hardened bank-group partition
 described in the interface specification, and the floorplan and clocking in the
 design specification.
 
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dte_top``
+     - ``dte_bank_group``
+   * - Outline
+     - 699.462 x 330.48 um, aspect 2.117
+     - 164.214 x 134.46 um, aspect 1.221
+   * - Signal pins
+     - 356 on M4 on the west edge (DFI, ``clk``, ``rst_n``); 441 on M7 on
+       the north edge (backdoor, register port, ``reg_clk``, ``reg_rst_n``,
+       scan and test)
+     - 818 on M5 on the south edge, which faces the spine
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on M9 straps, 1.92 um wide, running north to south
+     - ``VDD`` and ``VSS`` on M6 straps inside the outline
+   * - Routing layers
+     - signals M2 to M7, power M8 and M9; M1 carries only the cells' own
+       wiring
+     - signals M2 to M6, power M5 and M6
+   * - Placement
+     - at the origin, unrotated; the tester places four copies
+     - eight copies in the top: ``u_bg0`` to ``u_bg3`` in the upper row
+       (R0) and ``u_bg4`` to ``u_bg7`` in the lower row (MX)
+
+The supply straps on M9 repeat every 10.908 um per net across the whole
+width, so the chip's M9 and bump layer can meet them at any column. The LEF
+in the views gives the exact pin shapes.
+
 Hand-off views
 --------------
 
-``make views-bg`` builds the partition's views from its routed layout into
-``build/dte_bank_group/views/``, and ``make views-top`` builds the top's into
-``build/dte_top/views/``: the LEF, a Liberty timing model and a SPEF of each
-corner, each corner written in a session of its own, the netlist, and the SDC
-as signed off beside the copy without ``set_driving_cell`` from which the
-models are written. Each level's GDS is ``6_final.gds`` beside its views.
-Both targets run the flow first wherever a layout is out of date, and the
-views come from the same databases that sign-off reads.
-
-The timing model leaves out path exceptions given with ``-through`` or
-``-to``, so a model can be tighter than the layout it stands for.
+``make views`` builds the views of both levels from their routed layouts, the
+partition's into ``build/dte_bank_group/views/`` and the top's into
+``build/dte_top/views/``. The target runs the flow first wherever a layout is
+out of date, and the views come from the same databases that sign-off reads.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +57,7 @@ The timing model leaves out path exceptions given with ``-through`` or
      - Files (``dte_top``, and likewise ``dte_bank_group``)
      - Notes
    * - GDS
-     - ``6_final.gds``
+     - ``dte_top.gds``
      - the top with the eight partitions, the standard cells and the SRAMs
        merged in
    * - LEF
@@ -43,15 +69,15 @@ The timing model leaves out path exceptions given with ``-through`` or
    * - Netlist
      - ``dte_top.v``
      - final netlist with scan chains, clock tree and repair buffers,
-       partitions as instances
+       partitions as instances, without filler and tap cells
    * - SPEF
      - ``dte_top_ss.spef``, ``dte_top_ff.spef``, ``dte_top_tt.spef``
      - extracted parasitics of the level's own nets, one file per corner
    * - SDC
-     - ``constraints/dte_top.func.sdc``, ``constraints/dte_top.shift.sdc``
-     - the constraints of each mode, as signed off; the views hold the
-       functional one without ``set_driving_cell`` (``dte_top.views.sdc``),
-       and the top's also a copy of it as ``dte_top.sdc``
+     - ``dte_top.func.ss.sdc`` and the like, one per mode (``func``,
+       ``shift``) and corner
+     - the signed-off constraints with every port budget resolved to its
+       reference register at that corner
 
 .. list-table:: Corners
    :header-rows: 1
@@ -70,65 +96,45 @@ The timing model leaves out path exceptions given with ``-through`` or
      - power and IR drop
 
 ASAP7 has one set of extraction rules, so the SPEF files of the corners come
-from the same rules. Each Liberty file is written in a session with only its own corner
-loaded, because with several loaded the fast view takes the slow
-clock-to-output and hides hold misses. The views are also written from
-constraints without driving cells on the inputs, so that no arc includes the
-clock port's driver.
+from the same rules. Each Liberty file is written in a session with only its
+own corner loaded, because with several loaded the fast view takes the slow
+clock-to-output and hides hold misses. The models are written from the
+functional constraints without driving cells on the inputs, so that no arc
+includes the clock port's driver. A timing model leaves out path exceptions
+given with ``-through`` or ``-to``, so a model can be tighter than the layout
+it stands for. The SRAMs' timing rests on the kit's typical-only views, so
+figures that depend on it are estimates.
 
-The SRAMs' timing rests on the kit's typical-only views, so figures that depend
-on it are estimates.
+The constraints in ``constraints/`` count every port budget from ``clk`` as it
+arrives at one reference register, which a procedure of the sign-off
+installation chooses when the constraints are read (``source
+/opt/signoff/sdc.tcl`` and ``at_mean_arrival``). The register is the level's
+own ``clk`` register whose clock latency, midway between early and late, lies
+nearest the mean over all of them. Clock gates, dividers and macros are left
+out. The views' SDC files are written after that choice, one session per mode
+and corner in the router's shell, and name the register with
+``-reference_pin``. They source nothing, so you can read them in any timer that
+reads SDC. Read the libraries, the netlist and the SPEF of the same corner
+first, and keep the clocks propagated, which the files set.
 
-Every SDC of both levels sources ``/opt/signoff/sdc.tcl`` of the sign-off
-installation by that absolute path. To read the constraints anywhere else, you
-need that file at that path, or you must change the one ``source`` line to
-where it is installed. The file defines ``at_mean_arrival`` and
-``mean_clock_arrival``, and the constraints use only the first. They call it
-once for ``clk``, and at the top once more for ``reg_clk``, and give its words
-to every ``set_input_delay`` and ``set_output_delay`` of the port budgets.
-
-``at_mean_arrival clk`` returns ``-clock clk -reference_pin`` with the clock
-pin of one register. For every register that ``clk`` reaches on a rising edge
-without inversion, the procedure takes the clock latency at the clock pin,
-midway between the early and the late arrival. The register chosen is the one
-whose latency lies nearest the mean over all of them. With several corners
-loaded, it is the one whose largest distance from any corner's mean is
-smallest. Clock gates and dividers are left out. Macros are left out only
-where the session knows them as macros, that is in the router's shell with
-the LEF read, where the SRAMs and the partitions are blocks. OpenSTA alone
-knows no macros and counts the SRAMs' clock pins with the flops. In a tool
-without OpenSTA's own commands the file builds the same two procedures from
-public commands, which leave out the cells that the tool marks as macros.
-
-The latencies come from the timing of the design as loaded. Read the
-libraries, the netlist and the SPEF first, and set the Tcl variable
-``clock_tree_built`` to 1 before ``read_sdc``, so that the procedure makes
-every clock propagated and measures it. Without that variable, or before the
-clock tree, it returns ``-clock clk`` alone, and every budget counts from the
-ideal edge. In OpenSTA and the router's shell the file also guards
-``set_input_delay``, because the timer crashes some time after an input delay
-with a reference pin is replaced or removed. Such a command stops with an error
-instead, so leave a budgeted port out of any later ``set_input_delay``.
-
-The reference register, and so the slack at the budgeted ports, depends on the
-session. The flow loads the slow and fast corners together in the router's
-shell. A session of one corner in OpenSTA chooses another register,
-and at the slow corner it reads the partition's worst setup slack, on the
-``bd_rsp_data`` outputs, about 21 ps higher than the flow. Take the port
-slack from the flow and sign-off.
+The reference register depends on the session that chose it, and sign-off
+chooses its own in each corner. The timers also differ in how they take the
+reference register's clock. The router's timer derates the reference's
+capture clock early and credits the common path, while OpenSTA takes its late
+arrival without pessimism removal. On the same register the partition's worst
+output, ``bd_rsp_data[113]``, reads 28.1 ps of SS setup slack in the router's
+timer and 47.6 ps in OpenSTA (run views-1 in ``runs/``). Take the port
+slack from the flow, which is the lower of the two, and from sign-off.
 
 ``make views-check`` reads each level's views in a fresh OpenSTA session, one
-session a corner (SS and FF), as you would load them: the partition's final
-netlist with the cell and SRAM Liberty files, its SPEF and its constraints,
-and the top's netlist with the partition as its Liberty view, the top's SPEF
-and constraints. Each session reports the worst setup and hold slack and the
-reference registers chosen. A session fails on a warning of a missing cell or
-an unmatched object, on a constraint query that matches nothing, on more than
-five driven nets without parasitics (outputs left open are listed apart), and
-on a missing input. The top's netlist holds its filler and tap cells, which
-have no Liberty view, so a timer links them as empty black boxes and warns.
-They have no pins and change no timing, but the check counts them as missing
-cells and fails.
+session for each corner (SS and FF) and mode, as you would load them: the
+partition's netlist with the cell and SRAM Liberty files, and the top's netlist
+with the partition as its Liberty view, each with its own SPEF and SDC. Each
+session reports the worst setup and hold slack. A session fails on a warning of
+a missing cell or an unmatched object, on a constraint query that matches
+nothing, on constraints that source a file or call the sign-off installation's
+procedures, on more than five driven nets without parasitics (outputs left
+open are listed apart), and on a missing input.
 
 DFI pin order
 -------------
@@ -278,82 +284,82 @@ pin. For the worst output of each group, the partition's own session predicts
      - At the top
    * - ``cmd0_*``, ``cmd1_*``
      - in
-     - 465.9
-     - 496
-     - 386
+     - 496.5
+     - 527
+     - 355
      - spine repeater under the column
    * - ``launch_valid``
      - in
-     - 462.7
-     - 493
-     - 389
+     - 446.3
+     - 477
+     - 405
      - return scheduler
    * - ``wr_valid``, ``wr_drop``, ``wr_data``
      - in
-     - 423.9
-     - 454
-     - 428
+     - 491.1
+     - 522
+     - 360
      - spine repeater under the column
    * - ``bd_req_valid``, ``bd_req_write``, ``bd_req_bank``, ``bd_req_word``,
        ``bd_req_data``
      - in
-     - 529.7
-     - 560
-     - 322
+     - 567.3
+     - 598
+     - 284
      - backdoor dispatch
    * - ``cfg_select``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - 491.8
-     - 522
-     - 360
+     - 493.5
+     - 524
+     - 358
      - configuration master
    * - ``rst_n``
      - in
-     - 384.0
-     - 414
-     - 468
+     - 384.3
+     - 415
+     - 467
      - last stage of the reset pipeline
    * - ``rd_valid``, ``rd_data``
      - out
-     - 320.6
-     - 351
-     - 531
+     - 324.1
+     - 355
+     - 527
      - column merge register
    * - ``bd_req_ready``
      - out
-     - 424.2
-     - 455
-     - 427
+     - 465.8
+     - 496
+     - 386
      - backdoor port
    * - ``bd_rsp_valid``, ``bd_rsp_data``
      - out
-     - 634.7
-     - 665
-     - 217
+     - 624.3
+     - 655
+     - 227
      - backdoor port
    * - ``cfg_rdata``
      - out
-     - 569.6
-     - 600
-     - 282
+     - 585.2
+     - 616
+     - 266
      - configuration master
    * - ``viol_valid``, ``viol_code``, ``viol_bank``
      - out
-     - 663.3
-     - 694
-     - 188
+     - 656.7
+     - 687
+     - 195
      - violation log
    * - ``scan_in``
      - in
-     - 461.3
-     - 492
-     - 390
+     - 431.6
+     - 462
+     - 420
      - the top's scan pins, or the partition's own next chain
    * - ``scan_out``
      - out
-     - 480.3
-     - 511
-     - 371
+     - 508.1
+     - 539
+     - 343
      - the top's scan pins, or the partition's own next chain
 
 ``launch_valid`` comes from the return scheduler and has a group of its own.
@@ -405,3 +411,26 @@ The block has ten scan chains (``scan_in[9:0]`` to ``scan_out[9:0]``). Chains 0
 to 7 run through the partitions, chain 8 holds the top's ``clk`` flops and chain
 9 its ``reg_clk`` flops. In shift mode ``scan_en`` and ``test_mode`` are 1 and
 every clock runs at 10 ns.
+
+Known weaknesses
+----------------
+
+- The SRAMs have typical-only timing views. Every path through an SRAM is
+  timed with a 10% derate each way instead of 5%, and its figures are
+  estimates.
+- The port budgets' reference register is chosen by the timer that reads the
+  constraints, and timers differ in how they derate its clock (see Hand-off
+  views). OpenSTA reads the partition's port slack about 20 ps higher than
+  the router's timer.
+- A register access caught by a core reset can be performed twice (the
+  interface specification, section Resets).
+- The DDR5 command encodings of the interface specification were written
+  without the JEDEC text at hand and have not been compared with it.
+- The sign-off DRC of ASAP7 reads only part of a large die (476 of the top's
+  2,380 windows), and ASAP7 has no LVS deck, so LVS traces the GDS's metal
+  and vias to the cells' pins and extracts no device.
+- The IR figure holds for the bump feed described under Power. Another feed
+  needs its own run.
+- ``rd_valid`` of every partition and two scan pins of each placement are
+  left open or tied off at the top, so they carry no timing.
+

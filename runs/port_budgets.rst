@@ -261,6 +261,117 @@ FF hold +14.5 ps in the flow, every group met. The row in the pending list
 was removed with it. The partition's sign-off on these budgets is the closing
 run's.
 
+Second revision, from run closing-1
+-----------------------------------
+
+The DFI pins were regrouped by byte lane after the first revision, and the
+closing run's top moved the spine's repeaters with them. ``make
+port-budgets`` on the build of run closing-1 (clean checkout of aa1f961,
+2 threads, about 15 minutes) read the top's need again. The partition's own
+session picked ``u_read_fifo.g_entry[3].value_q[52]`` as the reference, whose
+flat arrival lies within 0.1 ps of each placement's mean::
+
+    port budgets: group         dir   pins  need (ps)  worst pin            in         slack     worst
+    port budgets: cmd*          inp    528      496.5  cmd1_code[1]         u_bg0      216.1     177.3
+    port budgets: wr_*          inp   1296      491.1  wr_data[27]          u_bg4      206.1     206.1
+    port budgets: bd_req_*      inp   1376      567.3  bd_req_data[150]     u_bg4      155.1     154.8
+    port budgets: bd_req_ready  out      8      465.8  bd_req_ready         u_bg0      261.2     261.2
+    PORT BUDGETS PASS
+
+Four groups needed more than their budget: ``wr_*`` by 37.1 ps, ``bd_req_ready``
+by 10.8 ps, ``bd_req_*`` by 7.3 ps and ``cmd*`` by 0.5 ps. Flat timing of the
+same build still met every path across the boundary, with at least 108.9 ps at
+SS, because the partition's side of each of these groups had far more slack
+than the overrun. The budgets were set again by the same rule, the need
+rounded up to 1 ps plus 30 ps.
+
+.. list-table:: Budgets outside the partition, second revision (ps)
+   :header-rows: 1
+
+   * - Group
+     - Before
+     - Need
+     - After
+     - Partition's side
+   * - ``cmd*``
+     - 496
+     - 496.5
+     - 527
+     - 355
+   * - ``launch_valid``
+     - 493
+     - 446.3
+     - 477
+     - 405
+   * - ``wr_*``
+     - 454
+     - 491.1
+     - 522
+     - 360
+   * - ``bd_req_*`` (inputs)
+     - 560
+     - 567.3
+     - 598
+     - 284
+   * - ``cfg_*`` (inputs)
+     - 522
+     - 493.5
+     - 524
+     - 358
+   * - ``rst_n``
+     - 414
+     - 384.3
+     - 415
+     - 467
+   * - ``rd_*``
+     - 351
+     - 324.1
+     - 355
+     - 527
+   * - ``bd_req_ready``
+     - 455
+     - 465.8
+     - 496
+     - 386
+   * - ``bd_rsp_*``
+     - 665
+     - 624.3
+     - 655
+     - 227
+   * - ``cfg_rdata``
+     - 600
+     - 585.2
+     - 616
+     - 266
+   * - ``viol_*``
+     - 694
+     - 656.7
+     - 687
+     - 195
+   * - ``scan_in*``
+     - 492
+     - 431.6
+     - 462
+     - 420
+   * - ``scan_out*``
+     - 511
+     - 508.1
+     - 539
+     - 343
+
+``make partition-ports`` then timed the closing run's partition against the
+new budgets without rebuilding it. Every group met them, the least being
+``bd_req_*`` at 58.1 ps and ``bd_rsp_*`` at 58.2 ps at SS, and hold was
+unchanged (at least 17.6 ps at FF)::
+
+    partition ports: bd_req_*       inp            58.1 bd_req_data[55]                54.6 bd_req_data[141]
+    partition ports: bd_rsp_*       out            58.2 bd_rsp_data[113]               79.0 bd_rsp_data[91]
+    PARTITION PORTS PASS
+
+Synthesis reads the same constraints, so the partition's netlist changed with
+them (19,453 cells against 19,290), and both levels were built again on it
+(layouts budgets-2 in ``runs.csv``).
+
 What was not run
 ----------------
 
