@@ -141,8 +141,8 @@ bench of commit 93f8328, run h1 (``--out build/h1_mut_top`` and
      - 20 of 20
      - 942 s
 
-Survivors left
---------------
+Survivors left after run h1
+---------------------------
 
 Top level:
 
@@ -159,22 +159,82 @@ Partition level:
 * bit 3 of the read FIFO's count in its empty flag. The bit is set only at a
   count of 8, which the FIFO never reaches, for the same reason as the full
   flag.
-* bit 5 of a bank's PRE age after a PRE on command lane 1. It shows only as a
-  false tRP on an ACT at exactly tRP to 32 nCK over it after a lane-1 PRE, and
-  no run has that ACT. It stays a test gap.
+* bit 5 of a bank's PRE age in the update of a PRE command, a test gap.
 
-Misses
-------
-
-The first form of the lost-rule case had nine reports, with bank 0's tRAS
-broken too. Its ninth report arrives in the cycle that the log takes its
-eighth entry, so the design holds it and logs it after the first pop, as the
-interface specification says (section Violation log). The reference model has
-no holding register and counts that report as overflow::
+Run h1 also left the ``log_hold`` case as a miss of the reference model. Its
+ninth report arrives in the cycle that the log takes its eighth entry, so the
+design holds it and logs it after the first pop, as the interface
+specification says (section Violation log). The model had no holding register
+and counted that report as overflow::
 
   pending rules lost: log holds 8 entries and overflow 2, expected 8 and 3
   register 0x020 reads 00020001, expected 00030000
 
-The case stays in the bench as the run ``log_hold``, outside the bench's list
-of runs, and fails until the model holds one report per source. The ``cases``
-run has the form with eight reports.
+Run tbh
+-------
+
+The model now holds one violation for each source (the checker, write path,
+scheduler and each bank group) when it arrives up to a cycle after the log's
+last entry, and logs it after a pop. The bench empties the log in up to three
+rounds, and a held entry's LOG_TIME is checked only against its event and the
+order of the log. ``log_hold`` passes and is one of the bench's runs::
+
+  [cycle 1551] log_hold: pending rules lost: class 5 held until the log had room, logged 327 cycles after its event
+
+The PRE-age mutant is the output of one bank's PRE update mux in lane 0,
+with bit 5 stuck at 0 (``dte_bg_bank_state.sv:108``). Every valid PRE or PREA
+on lane 0 passes every bank's age through that mux, so a PRE of another bank
+clears bit 5 of an age of 32 to 63 nCK. Run ``hazards`` now gives every bank a
+PRE, a PRE of a closed bank of its group 37 nCK later and an ACT at 38 nCK in
+the same DFI cycle, legal at T_RP 36, and the same with the lanes swapped. A
+first form with the second PRE on lane 1 alone (commit 54121de) left the
+mutant alive, because the stuck mux is in lane 0. Both forms fail on a copy of
+the bank state with that bit cleared in either lane.
+
+The bench also gained the ``throughput`` run, and the test-mode part moved into
+``registers`` to keep the bench at 12 runs. ``signoff run
+signoff/NAME.toml --only lock,design,bench,mutants -j 4`` on commit 88045d5,
+with ``--out build/tbh_mutants_bg`` and ``build/tbh_mutants_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, run h1
+     - All, run tbh
+     - Control, run h1
+     - Control, run tbh
+     - Time, run tbh
+   * - ``dte_top``
+     - 28 of 30
+     - 28 of 30
+     - 20 of 20
+     - 20 of 20
+     - 961 s
+   * - ``dte_bank_group``
+     - 28 of 30
+     - 29 of 30
+     - 20 of 20
+     - 20 of 20
+     - 780 s
+
+At the partition one more mutant was proved equivalent and replaced. The
+partition's report, then the top's::
+
+  PASS  mutants      2 of 2 items passed, 780 s
+        note: survivor 28 (all): rtl/bank_group/dte_bg_read_fifo.sv:38: u_read_fifo.count[3] stuck at 0 in 'count == '0', ...
+
+  PASS  mutants      2 of 2 items passed, 961 s
+        note: survivor 6 (all): rtl/bank_group/dte_bg_read_fifo.sv:39: u_bg1.u_read_fifo.count[0] stuck at 0 in 'count == (POINTER_BITS + 1)'(DEPTH)', ...
+        note: survivor 17 (all): rtl/top/dte_command_assembly.sv:127: bit 8 of a constant inverted in 'if (reset) begin', ...
+
+The three survivors left are those of run h1 with the reasons above, and no
+test can reach them. The FIFO holds at most 7 reads, so neither its full flag
+nor bit 3 of its count is ever set. ``long_first`` loads at every edge after
+the reset, and its reset value is held only while ``long_valid`` is low and
+while commands are still ignored, before edge *E* + 6.
+
+Sign-off's bench check measured 38.9 s for the 12 runs at the partition and
+37.9 s at the top (``rtl_simulation_s``), and ``make bench`` 36.4 s, while the
+two sign-off runs shared the machine. The same checks on commit 54121de, with
+three builds at once, measured 54 s and 48 s.
