@@ -500,10 +500,11 @@ Violation log
 
 The log holds 8 entries, oldest first. Each source (the top's checker, write
 path and scheduler, and each partition) holds one pending violation; the log
-takes one a cycle, the top's sources first, then bank groups 0 to 7. While
-the log is full, held violations wait for room. A violation that finds its
-source's holding register full is not logged and adds one to the overflow
-count. Inside a partition, each
+takes one a cycle, the top's sources first, then bank groups 0 to 7. A new
+violation is held when the log is not full in its cycle and its source's
+holding register is empty or passes its violation to the log in that cycle.
+Otherwise it is not logged and adds one to the overflow count. Held
+violations wait for room while the log is full. Inside a partition, each
 (bank, class) pair has one pending bit. A failed rule sets its bit; the
 partition reports one pending violation a cycle, lowest bank first and then
 lowest class code, and clears that bit. A rule that fails while its bit is
