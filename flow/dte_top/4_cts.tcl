@@ -66,6 +66,36 @@ clock_tree_synthesis -buf_list $clock_cells -root_buf [lindex $clock_cells end] 
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
+# Drive the first split from the trunk's end
+# The builder adds a root buffer of its own where its two halves balance,
+# a few microns from the trunk's end, and so puts one more level in front of
+# every sink. That buffer is the trunk's own cell, so its loads move to the
+# trunk's last buffer and it is removed.
+set trunk_end_net [$block findNet $trunk_end]
+set root_inputs {}
+foreach iterm [$trunk_end_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend root_inputs $iterm
+    }
+}
+if {[llength $root_inputs] == 1} {
+    set root_buffer [[lindex $root_inputs 0] getInst]
+    if {[[$root_buffer getMaster] getName] in $clock_cells} {
+        set root_net [[$root_buffer findITerm Y] getNet]
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $trunk_end_net
+            }
+        }
+        set root_x [expr {[[$root_buffer getBBox] xMin] / double($dbu)}]
+        puts [format "Root buffer %s at x %.1f um removed, %s drives the first split" \
+            [$root_buffer getName] $root_x $trunk_end]
+        odb::dbInst_destroy $root_buffer
+        odb::dbNet_destroy $root_net
+    }
+}
+
 # Give the trunk its wide rule
 # The rule is set after the tree, whose builder puts its own rule on the net
 # it starts from. M5 to M7 take no double width, so the trunk gets the next
