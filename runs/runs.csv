@@ -24,3 +24,6 @@ route-bg-3,2026-12-21,d8c81d9,dte_bank_group,detailed route,36.8,0,15.8,0,0,3461
 route-bg-4,2026-12-21,48827ba,dte_bank_group,detailed route,26.5,0,14.5,0,0,,,as route-bg-3 with the die held to the outline frozen with the RTL (164.214 x 134.46 um)
 closing-1-bg,2026-12-21,aa1f961,dte_bank_group,sign-off,50.9,0,16.3,0,0,19290,5311.3,make signoff from a clean checkout: SIGNOFF PASS with 27 checks passed; flow SS setup +26.5 ps and FF hold +14.5 ps on the frozen outline; IR 0.450%; power 60.9 mW; mutants 28 of 30 and 20 of 20
 closing-1-top,2026-12-21,aa1f961,dte_top,sign-off,9.6,0,16.1,0,0,22105,5691.2,make signoff from a clean checkout: SIGNOFF PASS with 28 checks passed; flow SS setup +10.3 ps and FF hold +16.9 ps after the ECO (38990 cells); IR 1.86% VDD and 1.57% VSS (estimate 1.74%); DRC with no judged marker in 476 windows; power 512.1 mW; flat insertion 549.9 ps SS and skew 75.6 ps; make measures passed
+budgets-2-bg,2026-12-21,ec4169f,dte_bank_group,detailed route,31.1,0,15.5,0,0,19453,,trial of the second port budget revision on a copy of the closing-1 build: synthesis on the new budgets gave 19453 cells and both levels were rebuilt; flow SS hold +38.0 ps; sign-off of the partition ran apart from the lock
+budgets-2-top,2026-12-21,ec4169f,dte_top,detailed route,29.4,0,18.9,0,0,36655,,top on the budgets-2 partition: insertion 244.0 to 256.3 ps to the partition pins and 471.0 ps to the spine's latest flop in the CTS report (flow 294.4 and 513.0 ps in the final summary); the views of both levels read cleanly at SS and FF in both modes
+cts-root-1,2026-12-21,9c33c2c,dte_top,final,14.8,0,16.7,0,0,36767,,closing-1 build with the tree builder's root buffer removed so that the trunk drives the first split: insertion 292.6 to 298.5 ps to the partition pins and 522.9 ps to the spine's worst flop at SS (closing-1 323.5 to 329.0 and 550.0); flat skew 79.7 ps SS; no sign-off run
