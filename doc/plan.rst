@@ -797,8 +797,10 @@ Budgets and status
 RTL freeze
 ----------
 
-The RTL is frozen at commit a0ae9b9, the last change to ``rtl/`` (one spine
-register of the write word for each column of partitions). Both levels were
+The RTL is frozen at commit a0ae9b9, the last change to the logic of
+``rtl/`` (one spine register of the write word for each column of
+partitions). Later commits to ``rtl/`` changed comments only, and the code
+with comments removed is the same as at a0ae9b9. Both levels were
 taken from it through routing, GDS and the full sign-off run, and the reset
 X check and scan shift passed on its final netlists. From here on an RTL
 change needs a reason from a report, a review or a failing test, and its
