@@ -372,6 +372,16 @@ Synthesis reads the same constraints, so the partition's netlist changed with
 them (19,453 cells against 19,290), and both levels were built again on it
 (layouts budgets-2 in ``runs.csv``).
 
+On the released layouts
+-----------------------
+
+The partition of this revision and the top built on it (run closing-2)
+moved the top's need again. Three groups now need more than their budget,
+``scan_out*`` by 46.9 ps, ``scan_in*`` by 15.7 ps and ``cfg_rdata`` by 8.0 ps,
+while the partition's own slack on each of them is larger than the overrun.
+The flat timing record of run closing-2 gives the table. No third revision
+was made for the release.
+
 What was not run
 ----------------
 

@@ -27,3 +27,5 @@ closing-1-top,2026-12-21,aa1f961,dte_top,sign-off,9.6,0,16.1,0,0,22105,5691.2,ma
 budgets-2-bg,2026-12-21,ec4169f,dte_bank_group,detailed route,31.1,0,15.5,0,0,19453,,trial of the second port budget revision on a copy of the closing-1 build: synthesis on the new budgets gave 19453 cells and both levels were rebuilt; flow SS hold +38.0 ps; sign-off of the partition ran apart from the lock
 budgets-2-top,2026-12-21,ec4169f,dte_top,detailed route,29.4,0,18.9,0,0,36655,,top on the budgets-2 partition: insertion 244.0 to 256.3 ps to the partition pins and 471.0 ps to the spine's latest flop in the CTS report (flow 294.4 and 513.0 ps in the final summary); the views of both levels read cleanly at SS and FF in both modes
 cts-root-1,2026-12-21,9c33c2c,dte_top,final,14.8,0,16.7,0,0,36767,,closing-1 build with the tree builder's root buffer removed so that the trunk drives the first split: insertion 292.6 to 298.5 ps to the partition pins and 522.9 ps to the spine's worst flop at SS (closing-1 323.5 to 329.0 and 550.0); flat skew 79.7 ps SS; no sign-off run
+closing-2-bg,2026-12-21,ea5d0f5,dte_bank_group,sign-off,41.7,0,15.1,0,0,19453,5292.1,make signoff from a clean checkout: SIGNOFF PASS with 27 checks passed; layout identical to budgets-2; flow SS setup +31.1 ps and FF hold +15.5 ps; IR 0.355% VDD and 0.326% VSS; power 61.0 mW; mutants 29 of 30 and 20 of 20
+closing-2-top,2026-12-21,ea5d0f5,dte_top,sign-off,13.3,0,18.5,0,0,22105,5692.3,make signoff from a clean checkout: SIGNOFF PASS with 28 checks passed; flow SS setup +29.4 ps and FF hold +18.9 ps after the ECO (36655 cells); insertion 282.7 to 294.4 ps to the partition pins (flow) and 513.2 ps flat with 83.4 ps skew at SS; IR 1.861% VDD and 1.573% VSS; power 513.9 mW; make measures and make views-check passed; three port budget groups exceeded by 8.0 to 46.9 ps

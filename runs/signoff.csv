@@ -1,30 +1,36 @@
 name,figure,value
 dte_bank_group,bench_burst_interval_cycles,4
-dte_bank_group,cell_area_um2,5311.3
+dte_bank_group,bench_burst_interval_cycles_mixed,4
+dte_bank_group,bench_burst_interval_cycles_read,4
+dte_bank_group,bench_burst_interval_cycles_write,4
+dte_bank_group,cell_area_um2,5292.06
 dte_bank_group,core_area_um2,20808.6
 dte_bank_group,die_area_um2,22080.2
 dte_bank_group,die_aspect,1.22129
 dte_bank_group,excepted_endpoints,0
 dte_bank_group,exceptions,4
-dte_bank_group,hold_slack_ns,0.016297
+dte_bank_group,hold_slack_ns,0.015093
 dte_bank_group,period_ns,0.909
-dte_bank_group,power_mw,60.8724
-dte_bank_group,setup_slack_ns,0.050924
-dte_bank_group,synth_cells,19290
+dte_bank_group,power_mw,60.9534
+dte_bank_group,setup_slack_ns,0.041733
+dte_bank_group,synth_cells,19453
 dte_bank_group,timed_endpoints,33604
-dte_bank_group,wire_length_um,407529
+dte_bank_group,wire_length_um,393753
 dte_top,bench_burst_interval_cycles,4
-dte_top,cell_area_um2,5691.19
+dte_top,bench_burst_interval_cycles_mixed,4
+dte_top,bench_burst_interval_cycles_read,4
+dte_top,bench_burst_interval_cycles_write,4
+dte_top,cell_area_um2,5692.28
 dte_top,core_area_um2,38407.4
 dte_top,die_area_um2,231158
 dte_top,die_aspect,2.1165
 dte_top,excepted_endpoints,340
 dte_top,exceptions,16
-dte_top,hold_slack_ns,0.016127
+dte_top,hold_slack_ns,0.01845
 dte_top,max_delays_ns,0.909
 dte_top,period_ns,0.909
-dte_top,power_mw,512.087
-dte_top,setup_slack_ns,0.009555
+dte_top,power_mw,513.851
+dte_top,setup_slack_ns,0.013303
 dte_top,synth_cells,22105
 dte_top,timed_endpoints,36326
-dte_top,wire_length_um,1.01913e+06
+dte_top,wire_length_um,1.013e+06

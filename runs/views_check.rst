@@ -1,57 +1,46 @@
 Hand-off views read alone
 =========================
 
-``make views-check BUILD=/var/cache/dte/clean/build
-MEASURE_OUT=build/views_check`` (OpenSTA, 2 threads, about 6 minutes beside a
-sign-off run) read the hand-off views of a clean-checkout build of commit
-aa1f961, one fresh session for each level and corner (SS and FF). The
-partition's session read the cell and SRAM Liberty files of the corner, the
-final netlist, the corner's SPEF from the views and the functional SDC. The
-top's session read the views' netlist with the partition as its Liberty view
-of the same corner, the top's SPEF and the top's SDC from the views. The
-partition's views hold no netlist, so its ``6_final.v`` was read beside them.
+``make views-check`` read the hand-off views of run closing-2 (clean checkout
+of commit ea5d0f5, views written by ``make views``), one fresh OpenSTA
+session for each level, corner (SS and FF) and mode (functional and shift),
+2 threads, about 12 minutes beside the sign-off runs. The partition's
+session read the cell and SRAM Liberty files of the corner with the views'
+netlist, SPEF and SDC. The top's session read the views' netlist with the
+partition as its Liberty view of the same corner, and the top's SPEF and SDC.
+No session read a file outside the views, the kit's Liberty files and the
+SRAMs' Liberty files.
 
-The partition read cleanly at both corners. Every driven net has parasitics,
-and the six drivers without them are outputs left open (two adder carry
-outputs and four buffers)::
+Every one of the eight sessions read cleanly::
 
-    views check: parasitics missing on 0 driven nets (limit 5), 6 outputs left open
-    views check: clk budgets count from u_window_table.g_bank[2].g_entry[5].beat_mask_q[14]$_SDFF_PP0_/CLK
-    views check: dte_bank_group read cleanly at SS
-    VIEWS CHECK PASS
+    views check: dte_bank_group read cleanly at SS, func mode
+    views check: dte_top read cleanly at SS, func mode
+    views check: dte_bank_group read cleanly at SS, shift mode
+    views check: dte_top read cleanly at SS, shift mode
+    views check: dte_bank_group read cleanly at FF, func mode
+    views check: dte_top read cleanly at FF, func mode
+    views check: dte_bank_group read cleanly at FF, shift mode
+    views check: dte_top read cleanly at FF, shift mode
 
-The top failed at both corners. Its netlist holds the filler and tap cells,
-which have no Liberty view, so the timer linked them as empty black boxes::
-
-    Warning 198: .../dte_top/views/dte_top.v line 41924, module FILLER_ASAP7_75t_R not found. Creating black box for FILLER_0_10.
-    Warning 198: .../dte_top/views/dte_top.v line 1167975, module TAPCELL_ASAP7_75t_R not found. Creating black box for PHY_EDGE_ROW_506_Left_204.
-    views check: 5 problems in the reads of dte_top at SS
-    VIEWS CHECK FAIL
-
-The five modules are ``FILLER_ASAP7_75t_R``, ``FILLER_ASAP7_75t_L``,
-``FILLERxp5_ASAP7_75t_R``, ``FILLERxp5_ASAP7_75t_L`` and
-``TAPCELL_ASAP7_75t_R``, about 1.1 million of the 1,168,238 instances. They
-have no pins, so they change no timing, and the slack below stands. Otherwise
-the top read cleanly. All eight partitions linked to the Liberty view, no SDC
-query matched nothing, and the 21 drivers without parasitics are open
-outputs (13 cell outputs and ``rd_valid`` of each placement, which the top
-leaves open). The partition's netlist is written without these cells, and the
-top's is not. The fix is to leave them out of the top's netlist view as well,
-which waits until the flow may change after the release.
-
+No netlist cell was missing from the libraries, and all eight partitions of
+the top linked to the partition's Liberty view. No SDC query matched
+nothing, and no SDC file sources another file or calls the sign-off
+installation's procedures. Every driven net has parasitics. The drivers
+without them are outputs left open: 4 in the partition and 22 in the top (14
+cell outputs and ``rd_valid`` of each placement, which the top leaves open).
 Each session also printed 30 warnings of the kit's cell libraries (message
 1212, a timing group on an output pin), which the check counts and does not
-judge. The top's timing, after the reads, warns that ``clk`` and ``reg_clk``
-have no common period (message 1010), as expected of asynchronous clocks.
+judge. The top's timing warns that ``clk`` and ``reg_clk`` have no common
+period (message 1010), as expected of asynchronous clocks.
 
 Slack against the flow
 ----------------------
 
-The flow's figures are those of each level's final report (``6_finish.rpt``
-of the partition and ``6_final_summary.txt`` of the top), which load the slow
-and fast corners together in the router's shell.
+The flow's figures are those of each level's final report, which loads the
+slow and fast corners together in the router's shell and chooses the port
+budgets' reference register across both.
 
-.. list-table:: Worst slack (ps)
+.. list-table:: Worst slack, functional mode (ps)
    :header-rows: 1
 
    * - Level and check
@@ -59,72 +48,84 @@ and fast corners together in the router's shell.
      - Flow
      - Difference
    * - partition, SS setup
-     - 47.2
-     - 26.5
-     - +20.7
+     - 39.3
+     - 31.1
+     - +8.2
    * - partition, SS hold
-     - 46.2
-     - 46.1
-     - +0.1
+     - 38.0
+     - 38.0
+     - 0.0
    * - partition, FF setup
-     - 122.7
-     - 106.0
-     - +16.7
+     - 122.2
+     - 110.2
+     - +12.0
    * - partition, FF hold
-     - 16.3
-     - 14.5
-     - +1.8
+     - 14.3
+     - 15.5
+     - -1.2
    * - top, SS setup
-     - 13.4
-     - 10.3
-     - +3.1
+     - 37.0
+     - 29.4
+     - +7.6
    * - top, SS hold
-     - 46.4
-     - 46.4
+     - 47.2
+     - 47.2
      - 0.0
    * - top, FF setup
-     - 174.4
-     - 171.8
-     - +2.6
+     - 186.3
+     - 181.5
+     - +4.8
    * - top, FF hold
-     - 16.9
-     - 16.9
+     - 18.9
+     - 18.9
      - 0.0
 
-Hold agrees within 1.8 ps at both levels, and the top's setup within 3.1 ps.
-The partition's setup differs by up to 20.7 ps, and only on paths to and from
-ports. Its worst register path (``lane_code[0]`` to
-``u_bank_state.violation_fail[68]``) reads 49.8 ps at SS in both, so the views'
-parasitics agree with the flow's. The port budgets count from the register
-that ``at_mean_arrival`` chooses, and the two sessions choose different ones.
-The flow chose ``u_window_table.g_bank[0].g_entry[4].first_column_q[0]``, with
-a late capture latency of 169.7 ps. The views session chose
-``u_window_table.g_bank[2].g_entry[5].beat_mask_q[14]``, at 196.8 ps. The
-worst path, ``bd_rsp_data[113]``, therefore gained about 21 ps. Two
-differences of the sessions move the choice. OpenSTA alone counts the SRAMs'
-clock pins among the registers, and with them left out the same session
-chooses ``u_read_fifo.g_entry[3].value_q[52]``, still not the flow's
-register. The flow also takes the register nearest the mean at both corners
-at once. The integration notes (section Hand-off views) say what the
-constraints need, and to take port slack from the flow and sign-off.
+Hold agrees within 1.2 ps. Setup differs by up to 12.0 ps, and only on paths
+through a port budget, whose required time counts from the reference
+register: the partition's worst paths end at its ``viol_*`` outputs and the
+top's at the backdoor's ``bd_rsp_ready`` input. Two differences add up there.
+The views' files name each corner's own register, chosen in a session of
+that corner alone, where the flow chooses one for both corners. The timers
+also take the reference's clock differently. On one register, the closing-1
+partition's ``bd_rsp_data[113]`` read::
+
+    router's timer:  909.00 + 167.97 clock to the reference, early, -27.00, +9.63 pessimism removed, -665.00 output delay = 394.61 required, slack 28.10
+    OpenSTA:         909.00 + 197.07 clock to the reference, late,  -27.00,  0.00 pessimism removed, -665.00 output delay = 414.07 required, slack 47.56
+
+The router's timer derates the capture clock at the reference early and
+removes the pessimism of the common path. OpenSTA takes the reference's late
+arrival and removes none, which reads 19.5 ps more slack there. The flow's
+figure is the lower of the two, and the integration notes say to take port
+slack from the flow and sign-off.
+
+Against flat timing
+-------------------
+
+Flat timing of the same build (``make flat-timing``, run closing-2) reads
+both levels together from the partition's and the top's final netlists and
+SPEF files. It has no port budget inside the block, so its worst paths and
+the views' worst paths through a budget are different paths. The figures are
+compared in the flat timing record.
 
 Bad input
 ---------
 
-A copy of the partition's SDC, in ``build/views_check/bad/``, names the port
-``rst_n_sync``, which does not exist, and filters ``viol_*`` for inputs,
-which matches nothing. The session fails on both and exits with 1::
+A copy of the partition's SS functional view SDC with a ``source`` of the
+sign-off installation's SDC file and a call of ``at_mean_arrival`` after the
+clock, read on the views of a copy of the closing-1 build, failed and exited
+with 1::
 
-    views check: constraints: Warning 366: dte_bank_group.func.sdc line 66, port 'rst_n_sync' not found.
-    views check: constraints: matches nothing: get_ports rst_n_sync
-    views check: constraints: matches nothing: get_ports -filter {direction == input} viol_*
-    views check: 3 problems in the reads of dte_bank_group at SS
+    views check: constraints: needs another file: source /opt/signoff/sdc.tcl
+    views check: constraints: needs another file: at_mean_arrival clk]
+    views check: 2 problems in the reads of dte_bank_group at SS, func mode
     VIEWS CHECK FAIL
+
+The earlier bad-input trial, with a port name that does not exist and a filter
+that matches nothing, failed the same way on the signed-off constraints of
+run closing-1.
 
 Not run
 -------
 
-The TT corner and the shift-mode constraints were not read. The views' own
-SDC copies without ``set_driving_cell`` (``*.views.sdc``) were not read either,
-since the signed-off constraints were. The SRAM figures rest on the kit's
-typical-only views and are estimates.
+The TT corner was not read. The SRAM figures rest on the kit's typical-only
+views and are estimates.
