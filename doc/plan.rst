@@ -776,17 +776,17 @@ Budgets and status
      - estimate from the plan, recomputed with the partition
    * - Clock insertion
      - 300 ps top, 230 ps partition, 60 ps margin
-     - partition 213.6 ps, met; top 323.5 to 329.0 ps to the partition
-       clock pins, missed; 549.9 ps to the worst flop at SS (the spine's) and
-       523.5 to 527.8 ps in the eight placements, under the 590 ps cap (run
-       closing-1)
+     - partition 211.1 ps, met; top 282.7 to 294.4 ps to the partition
+       clock pins, met; 513.2 ps to the worst flop at SS (the spine's) and
+       480.9 to 493.5 ps in the eight placements, under the 590 ps cap (run
+       closing-2)
    * - Core skew
      - 100 ps
-     - 75.6 ps at SS, flat across both levels (run closing-1)
+     - 83.4 ps at SS, flat across both levels (run closing-2)
    * - IR drop
      - 0.5% partition, 2.5% top
-     - partition 0.450%, met; top 1.86% on VDD and 1.57% on VSS, met
-       (sign-off, run closing-1)
+     - partition 0.355%, met; top 1.861% on VDD and 1.573% on VSS, met
+       (sign-off, run closing-2)
    * - SLVT
      - at most 28% of cells, counted by the project's own script
      - specification
