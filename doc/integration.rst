@@ -383,9 +383,40 @@ The statement of work asks for flat timing with extracted parasitics across
 both levels, since the partition's Liberty view leaves out its inner paths. Read
 the top's and the partition's netlists, link ``dte_top``, read the top's SPEF
 and the partition's SPEF once for each of ``u_bg0`` to ``u_bg7`` (with
-``-path``), then the top's constraints of each mode. The project's flat timing
-script does this for each corner and mode, and its results, with the insertion
-of every placement, are recorded in ``runs/``.
+``-path``), then the top's constraints of each mode. ``make flat-timing`` does
+this for each corner and mode, and reports the worst paths that cross each
+partition's boundary.
+
+.. list-table:: Flat timing of the released layouts, functional mode (run closing-2, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Worst setup across a boundary
+     - Worst hold across a boundary
+   * - SS
+     - 37.0
+     - 38.0
+     - 119.2
+     - 106.2
+   * - FF
+     - 201.6
+     - 15.5
+     - 458.1
+     - 35.2
+   * - TT
+     - 157.1
+     - 26.2
+     - 351.2
+     - 61.9
+
+At SS and TT the worst setup path across a boundary runs from a partition's
+``viol_*`` output into the violation log's overflow counter, and at FF from
+its backdoor response into the backdoor's response word. The worst hold path
+at every corner runs from a partition's read data into the read crossbar. The flat timing record in
+``runs/`` compares these figures with each level's sign-off and with the port
+budgets.
 
 Power
 -----
