@@ -28,7 +28,6 @@ Partition ``dte_bank_group``
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 60 s
     PASS  structure    6 of 6 items passed, 64 s
@@ -71,7 +70,6 @@ Top ``dte_top``
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  size         2 of 2 items passed, 95 s
     PASS  design       14 of 14 items passed, 103 s
     PASS  structure    6 of 6 items passed, 103 s
