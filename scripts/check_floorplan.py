@@ -182,11 +182,20 @@ def orient_box(box, orient):
     return box
 
 
+SOURCED = re.compile(r"^source \[file join \[file dirname \[file normalize \[info script\]\]\] (\S+)\]\s*$", re.M)
+
+
 def read_settings(path):
-    """Read the plain 'set NAME VALUE' lines of a flow's Tcl settings."""
+    """Read the plain 'set NAME VALUE' lines of a flow's Tcl settings.
+
+    A grade's settings file sources the 1.0 settings beside it first; those are
+    read first, and the grade's own lines override them.
+    """
     settings = {}
     with open(path) as stream:
         text = stream.read()
+    for match in SOURCED.finditer(text):
+        settings.update(read_settings(os.path.join(os.path.dirname(path), match.group(1))))
     for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", text, re.M):
         value = match.group(2)
         if value.startswith("{"):
@@ -573,7 +582,9 @@ def check_partition(report, args, macros):
 # Top checks
 
 def check_top(report, args, macros):
-    settings = read_settings(args.top_settings)
+    settings = {}
+    for path in args.top_settings:
+        settings.update(read_settings(path))
     limits = read_limits(args.top_limits)
     design = read_def(args.top_def)
     partition_master = settings.get("partition_master", "dte_bank_group")
@@ -752,7 +763,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--level", choices=("both", "top", "bg"), default="both")
     parser.add_argument("--top-def")
-    parser.add_argument("--top-settings", default="flow/dte_top/settings.tcl")
+    parser.add_argument("--top-settings", action="append",
+                        help="the top's settings, then a grade's settings that override them")
     parser.add_argument("--top-limits", default="signoff/dte_top.limits.toml")
     parser.add_argument("--bg-floorplan-def")
     parser.add_argument("--bg-def")
@@ -760,11 +772,13 @@ def main():
     parser.add_argument("--bg-limits", default="signoff/dte_bank_group.limits.toml")
     parser.add_argument("--bg-lef")
     args = parser.parse_args()
+    args.top_settings = args.top_settings or ["flow/dte_top/settings.tcl"]
 
     report = Report()
     needed = {"platform": args.platform, "bg_lef": args.bg_lef}
     if args.level in ("both", "top"):
-        needed.update(top_def=args.top_def, top_settings=args.top_settings, top_limits=args.top_limits)
+        needed.update(top_def=args.top_def, top_limits=args.top_limits)
+        needed.update({f"top_settings_{n}": path for n, path in enumerate(args.top_settings)})
     if args.level in ("both", "bg"):
         needed.update(bg_floorplan_def=args.bg_floorplan_def, bg_def=args.bg_def,
                       bg_settings=args.bg_settings, bg_limits=args.bg_limits)

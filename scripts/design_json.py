@@ -79,10 +79,23 @@ def main():
         "lineage": {"kind": "own", "documents": []},
     }
 
-    # Write both
+    # Describe the DDR5-4800 grade: the same RTL, bench and model, with clk
+    # at 833 ps and the grade's own constraints and settings
+    designs = [("dte_top", top), ("dte_bank_group", partition)]
+    for name, design in list(designs):
+        grade = json.loads(json.dumps(design))
+        for clock in grade["clocks"]:
+            if clock["port"] == "clk":
+                clock["period_ns"] = clock["target_ns"] = 0.833
+        grade["flow"] = {"config": design["flow"]["config"].replace("settings.tcl", "settings_4800.tcl"),
+                         "sdc": [sdc.replace(f"{name}.func.sdc", f"{name}_4800.func.sdc")
+                                 for sdc in design["flow"]["sdc"]]}
+        designs.append((f"{name}_4800", grade))
+
+    # Write them
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for name, design in (("dte_top", top), ("dte_bank_group", partition)):
+    for name, design in designs:
         path = out / f"{name}.json"
         text = json.dumps(design, indent=2) + "\n"
         if not path.exists() or path.read_text() != text:

@@ -1,12 +1,20 @@
 # Bank-group physical flow
 
+# GRADE names the speed grade: 1100 (the default) for release 1.0 at 1,100 MHz,
+# whose folders keep their names, or 4800 for DDR5-4800 at 1,200 MHz;
+# each grade has its own constraints, settings and build folder, and every
+# grade lays out the same synthesized netlist.
+GRADE ?= 1100
+GRADE_SUFFIX := $(if $(filter-out 1100,$(GRADE)),_$(GRADE))
 BG_FLOW := flow/dte_bank_group
-BG_OUT := build/dte_bank_group
-BG_NETLIST ?= $(BG_OUT)/synth.v
-BG_SDC ?= constraints/dte_bank_group.func.sdc
-BG_SHIFT_SDC ?= constraints/dte_bank_group.shift.sdc
+BG_OUT := build/dte_bank_group$(GRADE_SUFFIX)
+BG_NETLIST ?= build/dte_bank_group/synth.v
+BG_SDC ?= constraints/dte_bank_group$(GRADE_SUFFIX).func.sdc
+BG_SHIFT_SDC ?= constraints/dte_bank_group$(GRADE_SUFFIX).shift.sdc
 VIEW_MODES := func shift
-BG_SETTINGS ?= $(BG_FLOW)/settings.tcl
+BG_SETTINGS ?= $(BG_FLOW)/settings$(GRADE_SUFFIX).tcl
+# A grade's settings file sources the 1.0 settings, which its stamps also hash
+BG_SETTING_FILES := $(BG_SETTINGS) $(if $(GRADE_SUFFIX),$(BG_FLOW)/settings.tcl)
 BG_CORNERS := SS FF TT
 BG_COMMON := flow/common/checks.tcl flow/common/scan.tcl flow/common/timing.tcl
 BG_CELL_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -33,31 +41,31 @@ views-bg: $(BG_OUT)/views/dte_bank_group.lef
 # Stage input stamps, which change only with the content of the inputs
 $(BG_OUT)/stamps/1_floorplan.inputs: $(BG_NETLIST) FORCE
 	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_NETLIST) $(BG_SDC) /opt/signoff/sdc.tcl \
-	  $(BG_SETTINGS) $(BG_FLOW)/1_floorplan.tcl $(BG_COMMON) tools/tools.mk
+	  $(BG_SETTING_FILES) $(BG_FLOW)/1_floorplan.tcl $(BG_COMMON) tools/tools.mk
 
 $(BG_OUT)/stamps/3_place.inputs: $(BG_OUT)/1_floorplan.odb FORCE
 	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/1_floorplan.odb $(BG_SDC) /opt/signoff/sdc.tcl \
-	  $(BG_SETTINGS) $(BG_FLOW)/3_place.tcl $(BG_COMMON) tools/tools.mk
+	  $(BG_SETTING_FILES) $(BG_FLOW)/3_place.tcl $(BG_COMMON) tools/tools.mk
 
 $(BG_OUT)/stamps/abstract.inputs: $(BG_OUT)/3_place.odb FORCE
 	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/3_place.odb $(BG_SDC) /opt/signoff/sdc.tcl \
-	  $(BG_SETTINGS) $(BG_FLOW)/abstract.tcl tools/tools.mk
+	  $(BG_SETTING_FILES) $(BG_FLOW)/abstract.tcl tools/tools.mk
 
 $(BG_OUT)/stamps/4_cts.inputs: $(BG_OUT)/3_place.odb FORCE
 	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/3_place.odb $(BG_SDC) /opt/signoff/sdc.tcl \
-	  $(BG_SETTINGS) $(BG_FLOW)/4_cts.tcl $(BG_COMMON) tools/tools.mk
+	  $(BG_SETTING_FILES) $(BG_FLOW)/4_cts.tcl $(BG_COMMON) tools/tools.mk
 
 $(BG_OUT)/stamps/5_route.inputs: $(BG_OUT)/4_cts.odb FORCE
 	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/4_cts.odb $(BG_SDC) /opt/signoff/sdc.tcl \
-	  $(BG_SETTINGS) $(BG_FLOW)/5_route.tcl $(BG_COMMON) tools/tools.mk
+	  $(BG_SETTING_FILES) $(BG_FLOW)/5_route.tcl $(BG_COMMON) tools/tools.mk
 
 $(BG_OUT)/stamps/6_finish.inputs: $(BG_OUT)/5_route.odb FORCE
 	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/5_route.odb $(BG_SDC) /opt/signoff/sdc.tcl \
-	  $(BG_SETTINGS) $(BG_FLOW)/6_finish.tcl flow/common/gds_merge.py $(BG_COMMON) tools/tools.mk
+	  $(BG_SETTING_FILES) $(BG_FLOW)/6_finish.tcl flow/common/gds_merge.py $(BG_COMMON) tools/tools.mk
 
 $(BG_OUT)/stamps/views.inputs: $(BG_OUT)/6_final.odb FORCE
 	@scripts/stage_inputs.sh $@ $(BG_STAMP_SETTINGS) $(BG_OUT)/6_final.odb $(BG_OUT)/6_final.gds $(BG_SDC) \
-	  $(BG_SHIFT_SDC) /opt/signoff/sdc.tcl $(BG_SETTINGS) $(BG_FLOW)/views.tcl tools/tools.mk
+	  $(BG_SHIFT_SDC) /opt/signoff/sdc.tcl $(BG_SETTING_FILES) $(BG_FLOW)/views.tcl tools/tools.mk
 
 # Threads are pinned so that runs repeat exactly
 $(BG_OUT)/1_floorplan.odb $(BG_OUT)/3_place.odb $(BG_OUT)/abstract/dte_bank_group.lef: THREADS = 4

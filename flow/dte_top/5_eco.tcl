@@ -88,6 +88,15 @@ if {$earliest ne [format %.4f [expr {-$eco_input_hold_extra}]]} {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+
+# Size and swap Vt where the hold buffers took setup slack
+# Only a grade that sets eco_setup_margin runs this step, and hold is repaired
+# again after it, because faster cells can shorten a hold path. The routing
+# below covers every cell that changed.
+if {[info exists eco_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence size,vt_swap
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+}
 set_input_delay {*}$core_reference -min 0 $core_inputs
 lassign [core_input_delays $results/5_eco_constraints.sdc] references earliest
 if {$earliest ne {0.0000}} {

@@ -6,25 +6,33 @@ endif
 
 BUILD ?= build
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+# GRADE names the speed grade: 1100 (the default) for release 1.0 at 1,100 MHz,
+# whose folders keep their names, or 4800 for DDR5-4800 at 1,200 MHz;
+# each grade has its own constraints, settings and build folder, and lays out
+# the same synthesized netlist on its own grade's partition.
+GRADE ?= 1100
+GRADE_SUFFIX := $(if $(filter-out 1100,$(GRADE)),_$(GRADE))
 TOP_FLOW := flow/dte_top
-TOP_OUT := $(BUILD)/dte_top
-TOP_NETLIST ?= $(TOP_OUT)/synth.v
-TOP_SDC ?= constraints/dte_top.func.sdc
-TOP_SHIFT_SDC ?= constraints/dte_top.shift.sdc
+TOP_OUT := $(BUILD)/dte_top$(GRADE_SUFFIX)
+TOP_NETLIST ?= $(BUILD)/dte_top/synth.v
+TOP_SDC ?= constraints/dte_top$(GRADE_SUFFIX).func.sdc
+TOP_SHIFT_SDC ?= constraints/dte_top$(GRADE_SUFFIX).shift.sdc
+# A grade's own settings, which the flow reads after settings.tcl
+TOP_GRADE_SETTINGS := $(if $(GRADE_SUFFIX),$(TOP_FLOW)/settings$(GRADE_SUFFIX).tcl)
 TOP_VIEW_MODES := func shift
-PARTITION_ABSTRACT ?= $(BUILD)/dte_bank_group/views
+PARTITION_ABSTRACT ?= $(BUILD)/dte_bank_group$(GRADE_SUFFIX)/views
 PARTITION_LEF ?= $(PARTITION_ABSTRACT)/dte_bank_group.lef
 PARTITION_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ss.lib
 PARTITION_FAST_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ff.lib
-PARTITION_GDS ?= $(BUILD)/dte_bank_group/6_final.gds
+PARTITION_GDS ?= $(BUILD)/dte_bank_group$(GRADE_SUFFIX)/6_final.gds
 PARTITION_VIEWS ?= $(PARTITION_ABSTRACT)
 PARTITION_VIEW_LIBS = $(foreach corner,ss ff tt,$(PARTITION_VIEWS)/dte_bank_group_$(corner).lib)
 TOP_CORNERS := SS FF TT
-TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/grid.tcl flow/common/checks.tcl flow/common/scan.tcl tools/tools.mk
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_GRADE_SETTINGS) $(TOP_FLOW)/grid.tcl flow/common/checks.tcl flow/common/scan.tcl tools/tools.mk
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) \
 	TOP_SDC=$(TOP_SDC) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) \
-	PARTITION_FAST_LIB=$(PARTITION_FAST_LIB)
+	PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) $(if $(GRADE_SUFFIX),TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS))
 TOP_BACKEND := $(TOP_COMMON) $(TOP_FLOW)/timing.tcl
 
 .PHONY: floorplan-top place-top cts-top route-top eco-top finish-top gds-top ir-top views-top picture-top check-floorplan top-stamp-always
@@ -74,7 +82,7 @@ $(TOP_OUT)/stamps/6_final.inputs: $(TOP_OUT)/5_eco.odb $(TOP_SDC) $(PARTITION_LE
 	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^) /opt/signoff/sdc.tcl
 
 $(TOP_OUT)/stamps/views.inputs: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds $(TOP_SDC) $(TOP_SHIFT_SDC) \
-		$(PARTITION_LEF) $(PARTITION_VIEW_LIBS) $(TOP_FLOW)/views.tcl $(TOP_FLOW)/settings.tcl tools/tools.mk \
+		$(PARTITION_LEF) $(PARTITION_VIEW_LIBS) $(TOP_FLOW)/views.tcl $(TOP_FLOW)/settings.tcl $(TOP_GRADE_SETTINGS) tools/tools.mk \
 		top-stamp-always
 	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^)
 
@@ -142,7 +150,7 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(PARTITION_GDS) $(TOP_FLOW)/stre
 
 # Static IR drop with the bumps as sources, which also go to sign-off, and
 # each partition drawing the power of its own sign-off run
-PARTITION_SIGNOFF_REPORT ?= $(BUILD)/signoff/dte_bank_group/report.json
+PARTITION_SIGNOFF_REPORT ?= $(BUILD)/signoff/dte_bank_group$(GRADE_SUFFIX)/report.json
 
 $(PARTITION_SIGNOFF_REPORT):
 	@echo "No sign-off report of dte_bank_group at $@: run its sign-off first"; exit 1
@@ -186,11 +194,12 @@ $(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.def $(TOP_FLOW)/picture.tcl
 		openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/logs/6_final_picture.log 2>&1
 
 # Hold both levels' placed designs and settings to the floorplan and scan targets
-BG_OUT ?= $(BUILD)/dte_bank_group
 FLOORPLAN_LEVELS ?= both
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --platform $(PLATFORM) --level $(FLOORPLAN_LEVELS) \
 		--top-def $(TOP_OUT)/3_place.def --top-settings $(TOP_FLOW)/settings.tcl \
+		$(if $(GRADE_SUFFIX),--top-settings $(TOP_GRADE_SETTINGS)) --top-limits signoff/dte_top$(GRADE_SUFFIX).limits.toml \
+		--bg-limits signoff/dte_bank_group$(GRADE_SUFFIX).limits.toml \
 		--bg-floorplan-def $(BG_OUT)/1_floorplan.def --bg-def $(BG_OUT)/3_place.def \
-		--bg-settings flow/dte_bank_group/settings.tcl --bg-lef $(PARTITION_LEF)
+		--bg-settings $(BG_SETTINGS) --bg-lef $(PARTITION_LEF)

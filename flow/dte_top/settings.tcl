@@ -166,3 +166,10 @@ set fill_cells {}
 foreach vt {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Speed grade
+# A grade's own settings file, named by the flow, is read last and overrides
+# the settings above; the 1,100 MHz grade has none.
+if {[info exists ::env(TOP_GRADE_SETTINGS)] && $::env(TOP_GRADE_SETTINGS) ne ""} {
+    source $::env(TOP_GRADE_SETTINGS)
+}
