@@ -142,10 +142,12 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 signoff-function-bg: designs
-	signoff run signoff/dte_bank_group.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_dte_bank_group
+	signoff run signoff/dte_bank_group$(GRADE_SUFFIX).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff_function_dte_bank_group$(GRADE_SUFFIX)
 
 signoff-function-top: designs
-	signoff run signoff/dte_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_dte_top
+	signoff run signoff/dte_top$(GRADE_SUFFIX).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff_function_dte_top$(GRADE_SUFFIX)
 
 # Checks of every landing: the sources, both levels' constraints, the
 # partition through placement with its equivalence, and the floorplan targets
@@ -154,15 +156,40 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
 
-# Full sign-off of every level, partition first
-# The top's IR estimate draws the partition's power from the partition's run,
-# so it comes between the two. Every step runs, and the target fails if any
-# does.
-signoff: designs synth-bg synth-top $(SIGNOFF_LAYOUTS)
+# Full sign-off of every grade and level, with the project's own checks
+# Each grade's levels are built and signed off partition first, and the top's
+# IR estimate draws the partition's power from the partition's run, so it
+# comes between the two; the grade's own checks run beside them on the same
+# layouts. The grades run side by side, each in a make of its own with its
+# log in build/, and every step of each runs; the target fails if any does.
+SIGNOFF_GRADES ?= 1100 4800
+
+signoff: designs synth-bg synth-top
+	@mkdir -p $(BUILD)
+	@status=0; pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "Sign-off of grade $$grade, log in $(BUILD)/signoff_grade_$$grade.log"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $(BUILD)/signoff_grade_$$grade.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "== grade $$grade"; \
+	  grep -E '^(SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|own checks|grade [0-9]+:)' $(BUILD)/signoff_grade_$$grade.log; \
+	done; \
+	exit $$status
+
+# One grade: its layouts, both levels' sign-off and its own checks
+signoff-grade: designs synth-bg synth-top $(SIGNOFF_LAYOUTS)
 	@status=0; \
-	signoff run signoff/dte_bank_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) ir-top || status=1; \
-	signoff run signoff/dte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks$(GRADE_SUFFIX).log 2>&1 & own=$$!; \
+	signoff run signoff/dte_bank_group$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory ir-top || status=1; \
+	signoff run signoff/dte_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/own_checks$(GRADE_SUFFIX).log; \
+	if [ $$status = 0 ]; then echo "grade $(GRADE): sign-off and own checks passed"; \
+	else echo "grade $(GRADE): a sign-off run or an own check failed"; fi; \
 	exit $$status
 
 FORCE:

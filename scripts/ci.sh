@@ -62,6 +62,8 @@ step lock signoff lock
 rm -f build/ci/*.status
 begin function-top make signoff-function-top FUNCTION_CHECKS="$checks"
 begin function-bg make signoff-function-bg FUNCTION_CHECKS="$checks"
+begin function-top-4800 make signoff-function-top GRADE=4800 FUNCTION_CHECKS=lock,design,bench
+begin function-bg-4800 make signoff-function-bg GRADE=4800 FUNCTION_CHECKS=lock,design,bench
 
 # Run the flow through placement, with its checks
 step place-bg make place-bg
@@ -76,6 +78,8 @@ step check-floorplan make check-floorplan PARTITION_ABSTRACT=$placed_views
 
 finish function-bg
 finish function-top
+finish function-bg-4800
+finish function-top-4800
 
 # Sum up
 echo

@@ -4,30 +4,30 @@ include tools/measure_tools.mk
 
 BUILD ?= build
 THREADS ?= 4
-MEASURE_OUT := $(BUILD)/own_checks
+MEASURE_OUT := $(BUILD)/own_checks$(GRADE_SUFFIX)
 MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # Inputs: the final netlists and parasitics of both levels
 # MEASURE_STAGE=3_place runs the netlist checks on the placed design, and
 # timing then runs as a trial without parasitics.
 MEASURE_STAGE ?= 6_final
-MEASURE_BG_NETLIST ?= $(BUILD)/dte_bank_group/$(MEASURE_STAGE).v
-MEASURE_TOP_NETLIST ?= $(BUILD)/dte_top/$(MEASURE_STAGE).v
+MEASURE_BG_NETLIST ?= $(BUILD)/dte_bank_group$(GRADE_SUFFIX)/$(MEASURE_STAGE).v
+MEASURE_TOP_NETLIST ?= $(BUILD)/dte_top$(GRADE_SUFFIX)/$(MEASURE_STAGE).v
 MEASURE_PARASITICS ?= $(if $(filter 6_final,$(MEASURE_STAGE)),extracted,none)
-MEASURE_BG_SPEF ?= $(BUILD)/dte_bank_group/views/dte_bank_group_CORNER.spef
-MEASURE_TOP_SPEF ?= $(BUILD)/dte_top/views/dte_top_CORNER.spef
+MEASURE_BG_SPEF ?= $(BUILD)/dte_bank_group$(GRADE_SUFFIX)/views/dte_bank_group_CORNER.spef
+MEASURE_TOP_SPEF ?= $(BUILD)/dte_top$(GRADE_SUFFIX)/views/dte_top_CORNER.spef
 
 # Parasitics file of each timing corner, from each level's hand-off views
 MEASURE_SPEF_NAMES ?= SS:ss FF:ff TT:tt
-MEASURE_SDC ?= constraints/dte_top.func.sdc
-MEASURE_SHIFT_SDC ?= constraints/dte_top.shift.sdc
+MEASURE_SDC ?= constraints/dte_top$(GRADE_SUFFIX).func.sdc
+MEASURE_SHIFT_SDC ?= constraints/dte_top$(GRADE_SUFFIX).shift.sdc
 MEASURE_SRAM_MODELS := sim/models/fakeram_256x128.v sim/models/fakeram7_256x32.v
 
 FLAT_CORNERS ?= SS FF TT
 FLAT_MODES ?= func shift
 INSERTION_CORNERS ?= SS FF TT
 
-.PHONY: measures scan-shift scan-shift-bg scan-shift-top xcheck xcheck-rtl xcheck-synth xcheck-final \
+.PHONY: measures own-checks launch-to-beat-grade scan-shift scan-shift-bg scan-shift-top xcheck xcheck-rtl xcheck-synth xcheck-final \
         flat-timing clock-insertion port-budgets partition-ports slvt-share dfi-pins views-check
 
 # Every check runs, and the target fails if any did
@@ -40,6 +40,28 @@ measures:
 	done; \
 	if [ -n "$$failed" ]; then echo "measures failed:$$failed"; exit 1; fi; \
 	echo "measures passed"
+
+# Every own check of one grade on its final layouts
+# The measures above, the floorplan check, launch to first beat at the
+# grade's period, the port budgets and the views read check; each runs, and
+# the target fails if any did.
+GRADE_PERIOD_NS := $(if $(GRADE_SUFFIX),0.833,0.909)
+OWN_CHECKS := $(MEASURES) check-floorplan launch-to-beat-grade port-budgets views-check
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== own check $$check of grade $(GRADE)"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then \
+	    echo "own checks: $$check PASS"; else echo "own checks: $$check FAIL"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of grade $(GRADE) failed:$$failed"; exit 1; fi; \
+	echo "own checks of grade $(GRADE) passed"
+
+# Launch to first beat at the grade's period, in a bench folder of its own
+launch-to-beat-grade:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory launch-to-beat \
+	  BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) BENCH_DIR=$(BUILD)/tb$(GRADE_SUFFIX)
 
 # Scan shift through every chain, partition alone and then the top with it
 scan-shift: scan-shift-bg scan-shift-top
@@ -126,7 +148,7 @@ clock-insertion:
 # Partition port timing on its own, setup and hold by interface group
 # The session runs in the open router's shell, which knows the SRAMs as
 # macros and so picks the budgets' reference register as sign-off does.
-MEASURE_BG_SDC ?= constraints/dte_bank_group.func.sdc
+MEASURE_BG_SDC ?= constraints/dte_bank_group$(GRADE_SUFFIX).func.sdc
 PORT_GROUPS ?= scripts/flat_timing/port_groups.tcl
 PARTITION_PORT_CORNERS ?= SS FF
 OPENROAD ?= openroad
@@ -150,6 +172,8 @@ partition-ports:
 # Top's share of each partition port group, from flat timing at one corner
 # The partition's own session names the reference register first.
 PORT_BUDGET_CORNER ?= SS
+# Groups that a grade lists as known misses, each with the overrun it may reach
+PORT_BUDGET_MISSES ?= $(wildcard scripts/flat_timing/misses_$(GRADE).txt)
 
 port-budgets:
 	@mkdir -p $(MEASURE_OUT)
@@ -167,6 +191,7 @@ port-budgets:
 	  exit 1; \
 	fi; \
 	FLAT_CORNER=$$corner FLAT_REFERENCE_PIN="$$reference" PARTITION_SDC=$(MEASURE_BG_SDC) PORT_GROUPS=$(PORT_GROUPS) \
+	  PORT_BUDGET_MISSES=$(PORT_BUDGET_MISSES) \
 	  FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(MEASURE_TOP_SPEF)) \
 	  FLAT_PARTITION_SPEF=$(subst CORNER,$$spef,$(MEASURE_BG_SPEF)) \
 	  FLAT_SDC=$(MEASURE_SDC) $(MEASURE_STA) scripts/flat_timing/port_budgets.tcl > $$log 2>&1; \
@@ -176,8 +201,8 @@ port-budgets:
 
 # Hand-off views of each level, read alone as an integrator loads them
 # The top reads the partition as its Liberty view.
-VIEWS_CHECK_BG_VIEWS ?= $(BUILD)/dte_bank_group/views
-VIEWS_CHECK_TOP_VIEWS ?= $(BUILD)/dte_top/views
+VIEWS_CHECK_BG_VIEWS ?= $(BUILD)/dte_bank_group$(GRADE_SUFFIX)/views
+VIEWS_CHECK_TOP_VIEWS ?= $(BUILD)/dte_top$(GRADE_SUFFIX)/views
 VIEWS_CHECK_CORNERS ?= SS FF
 VIEWS_CHECK_MODES ?= func shift
 VIEWS_CHECK_THREADS ?= 2
@@ -216,7 +241,7 @@ slvt-share:
 
 # DFI pin table of the integration notes, from the routed top
 # The DEF is read as it stands and is no prerequisite, because the table must never start a layout run.
-DFI_PINS_DEF ?= $(BUILD)/dte_top/6_final.def
+DFI_PINS_DEF ?= $(BUILD)/dte_top$(GRADE_SUFFIX)/6_final.def
 
 dfi-pins:
 	python3 scripts/dfi_pins.py $(DFI_PINS_DEF) --out doc/dfi_pins.rst

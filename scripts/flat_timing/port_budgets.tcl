@@ -37,6 +37,46 @@ if {abs($flat_period - $period) > 0.01} {
 }
 puts [format "port budgets: period %.1f ps, setup uncertainty %.1f ps, from %s" $period $uncertainty $partition_sdc]
 
+# Budget of each group, from the partition's constraints
+# Each group's ports are set to a variable, whose maximum delay names the
+# budget. A group is matched by direction and by its pattern without a
+# trailing '*'.
+proc pattern_key {direction pattern} {
+  return "$direction [string trimright $pattern *]"
+}
+set budgets {}
+set port_sets {}
+foreach line [split $partition_text "\n"] {
+  if {[regexp {^set (\w+) \[get_ports (?:-filter "direction == (input|output)" )?([^\]\s]+)\]} $line -> name filter pattern]} {
+    dict set port_sets $name [list $filter $pattern]
+  } elseif {[regexp {^set_(input|output)_delay .*-max ([0-9.]+) \$(\w+)$} $line -> direction budget name]} {
+    if {![dict exists $port_sets $name]} {
+      fail_now "the budget line '$line' names no port set of $partition_sdc"
+    }
+    dict set budgets [pattern_key $direction [lindex [dict get $port_sets $name] 1]] $budget
+  }
+}
+
+# Groups that the grade lists as known misses, with the overrun that each
+# may reach and the reason; any other overrun fails the check
+set misses {}
+if {[info exists ::env(PORT_BUDGET_MISSES)] && $::env(PORT_BUDGET_MISSES) ne ""} {
+  set stream [open [required_file $::env(PORT_BUDGET_MISSES)]]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(input|output)\s+(\S+)\s+([0-9.]+)\s+(.+)$} $line -> direction pattern most reason]} {
+      close $stream
+      fail_now "unreadable line in $::env(PORT_BUDGET_MISSES): $line"
+    }
+    dict set misses [pattern_key $direction $pattern] [list $most $reason]
+  }
+  close $stream
+  puts "port budgets: listed misses from $::env(PORT_BUDGET_MISSES)"
+}
+
 # Reference register of each placement
 # The partition's constraints count its budgets from the late clock arrival
 # at this register, which at_mean_arrival picks in the partition's own
@@ -248,6 +288,38 @@ foreach line $table {
 }
 foreach text $scan_lines {
   puts $text
+}
+
+# Each group's need against its budget
+puts [format "port budgets: %-13s %-4s %10s %10s %10s  %s" group dir "need (ps)" "budget" "over" verdict]
+foreach line $table {
+  lassign $line pattern direction count need name instance pin_slack slack row
+  set key [pattern_key $direction $pattern]
+  if {![dict exists $budgets $key]} {
+    puts "port budgets: FAIL: $direction group $pattern has no budget in $partition_sdc"
+    incr failures
+    continue
+  }
+  set budget [dict get $budgets $key]
+  set over [expr {$need - $budget}]
+  if {$over <= 0} {
+    set verdict within
+    if {[dict exists $misses $key]} {
+      set verdict "FAIL: listed as a miss but within its budget"
+      incr failures
+    }
+  } elseif {[dict exists $misses $key] && $over <= [lindex [dict get $misses $key] 0]} {
+    set verdict "listed miss (up to [lindex [dict get $misses $key] 0] ps): [lindex [dict get $misses $key] 1]"
+  } else {
+    set verdict "FAIL: over its budget"
+    incr failures
+  }
+  puts [format "port budgets: %-13s %-4s %10.1f %10.1f %10.1f  %s" $pattern [string range $direction 0 2] $need $budget $over $verdict]
+  dict unset misses $key
+}
+foreach key [dict keys $misses] {
+  puts "port budgets: FAIL: listed miss $key names no group"
+  incr failures
 }
 
 # Print each group's need by placement
