@@ -9,7 +9,8 @@ could show. Each row gives the failing case, its severity, the fix that this des
 carries and the test or run that covers it. Later reviews of changes to the
 architecture add rows below. Rows R2-1 to R2-4 come from a second review of
 the plan, which also worked cases by reading it; each case held for the plan
-and is fixed in this design.
+and is fixed in this design. Rows DR-14 to DR-17 come from a review of the
+plan's section Speed grade DDR5-4800, also by reading.
 
 Testbench runs are named by their plusarg (``+test=NAME``). The window run
 also runs at depths 4, 8 and 16 by ``make bench-depth``.
@@ -186,6 +187,50 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
        pending is reported as LOST and counted as overflow.
      - |cases|, PREab breaking tRAS on two banks, an ACT breaking tRP and
        tRC, and rules on both lanes in one cycle
+
+   * - DR-14
+     - high
+     - The grade keeps release 1.0's partition outline but listed synthesis
+       settings as a lever. Synthesis at about 800 ps adds 10 to 25% of cell
+       area, which takes the frozen core from 54% to 56 to 59%.
+     - The grade's partition stays within the floorplan check's 54% plus or
+       minus 2 points, which leaves its scan netlist about 8% more cell area
+       than release 1.0's (54.3% at release 1.0's floorplan). The grade lays
+       out release 1.0's synthesized netlist and closes after synthesis, by
+       SLVT swaps (same footprint) and then sizing and buffering after
+       placement.
+     - the floorplan check (``make GRADE=4800 check-floorplan``) on the
+       grade's placed partition, and the cell area of both grades in the
+       grade's run record
+   * - DR-15
+     - medium
+     - The backdoor input has 306 ps inside the top (833 - 27 - 500) and used
+       369 ps in release 1.0. A higher route does not help, because M7 is the
+       top's highest signal layer, and the 134.5 um M7 wire is only about
+       15 ps, so wider wires save about 5 ps.
+     - Placement first. The ``bd_req_*`` capture registers are placed at the
+       spine's north edge below the pin columns, with a written budget of
+       port driver, M7 wire, input buffer, setup and derate within 306 ps.
+     - the top's sign-off setup on ``bd_req_*`` in the grade, and the grade's
+       run record with the path before and after
+   * - DR-16
+     - medium
+     - Sign-off reads ``cells`` as the planned size and allows 1.5 times it,
+       so ``cells = 40000`` lets the partition reach 60,000 cells, three times
+       its plan.
+     - None in the limits. ``cells`` is twice the estimate in both grades on
+       purpose, because synthesis settings alone move the count by half.
+       Growth is held by DR-14.
+     - the synthesized cell count of both grades in the grade's run record
+   * - DR-17
+     - medium
+     - The grade's limits first held only the die area within 3% and the
+       aspect ratio, so a 167.0 x 132.5 um partition or a 705 x 326 um top
+       would pass and move the chip's floorplan.
+     - Die width and height goals at release 1.0's values in the limits of
+       both grade levels, beside the ``[frozen]`` table for pins and pin
+       order.
+     - the sign-off goals of both 4800 levels and their frozen check
 
 .. |workload| replace:: ``test=workload``
 .. |cl_backdoor| replace:: ``test=cl_backdoor``

@@ -17,7 +17,8 @@ partition (``dte_bank_group``), about 176,000 cells in all. The storage follows
 the shared SRAM buffer of *Design and Implementation of a High Performance
 Storage Leveraging the DRAM Host Interface*, section 4.1.1. The live DFI side
 always wins the SRAM, and each bank has its own SRAM controller, so backdoor
-traffic never moves a live access.
+traffic never moves a live access. A second speed grade runs the same block at
+833 ps (1.2 GHz), as section Speed grade DDR5-4800 describes.
 
 You will find the ports, encodings, register map, latencies and hazards in the
 interface specification, which is the contract between the RTL, the model and
@@ -625,6 +626,7 @@ pin nodes, where sign-off draws it at each pin's middle, so the estimate read
 4.30% on the first grid where sign-off read 5.25%. With the band at the
 middle the two models meet; the runs record gives both figures for each
 layout.
+
 Timing budgets
 --------------
 
@@ -793,6 +795,288 @@ Budgets and status
    * - Hold buffers
      - about 5 per SRAM input, 720 inputs per partition
      - estimate from the plan
+
+Speed grade DDR5-4800
+---------------------
+
+The same block also serves a DDR5-4800 subchannel as a second speed grade.
+The DFI clock at 1:2 is then 1,200 MHz, so ``clk`` is 833 ps, and one 640-bit
+burst every 4 cycles carries 192 Gb/s. Every cycle count in this specification
+stays as it is. Launch to first beat is 7 cycles against the limit of 9, read
+data returns at exactly CL down to CL 32, the write pipeline has 7 edges and a
+burst takes 4 cycles. The grade uses the RTL, the testbench and the reference
+model of release 1.0. It is closed in implementation only, by threshold
+voltage, sizing, placement and the clock tree, inside the outline of release
+1.0. The grade lays out release 1.0's synthesized netlist, because a netlist
+synthesized again at 833 ps would not fit that outline (see Area and closure
+below).
+
+.. list-table:: Clocks and budgets of the grade
+   :header-rows: 1
+
+   * - Item
+     - DDR5-4800
+     - Against release 1.0
+   * - ``clk`` in functional mode
+     - 833 ps (1,200 MHz)
+     - 909 ps
+   * - ``reg_clk``
+     - 4.0 ns
+     - unchanged
+   * - Every clock in shift mode
+     - 10 ns
+     - unchanged
+   * - Clock uncertainty
+     - 27 ps setup, 8 ps hold
+     - unchanged
+   * - Top input and output delays
+     - DFI 320 ps, backdoor 500 ps, register port 1.6 ns
+     - unchanged, because the PHY's flops and the host fabric's wires do not
+       get faster with the grade
+   * - Clock insertion
+     - at most 590 ps from the ``clk`` pin to every flop and SRAM in all
+       eight placements, planned as 300 ps to the partition clock pins and
+       230 ps inside, with 60 ps margin
+     - unchanged
+   * - Core skew
+     - at most 100 ps
+     - unchanged
+   * - SLVT
+     - at most 28% of cells
+     - release 1.0 uses 2.33%
+   * - Static IR drop
+     - 3% a rail, of which 0.5% partition and 2.5% top
+     - unchanged
+   * - Active SRAM power for IR analysis
+     - 5.5 mW per 256x128, 2.2 mW per 256x32
+     - 5 and 2 mW, scaled with the clock
+   * - Partition die
+     - 164.214 x 134.460 um
+     - unchanged, with every pin position and the pin order
+   * - Top die
+     - 699.462 x 330.480 um
+     - unchanged, with every pin position and the pin order
+
+Because both dies, their pins and the pin order stay those of release 1.0,
+the grade drops into the same place in the chip floorplan and the PHY's DFI
+pin order does not change.
+
+Timing at 833 ps
+~~~~~~~~~~~~~~~~
+
+At 833 ps with 27 ps of setup uncertainty, a register stage has 806 ps before
+the 5% late derate. That is 76 ps less than at 909 ps. Taken on release 1.0's
+layouts, the loss falls on these paths:
+
+.. list-table:: Slack on release 1.0's layouts (ps)
+   :header-rows: 1
+
+   * - Path
+     - At 909 ps (run closing-2)
+     - At 833 ps, estimate from the plan
+   * - Top, backdoor input ``bd_req_data`` to ``u_backdoor.request_data``
+     - +13.3
+     - about -63
+   * - Top, internal (``u_checker.activation_count``, flat)
+     - +37.0
+     - about -39
+   * - Partition, ``viol_*`` outputs against their budget
+     - +41.7
+     - about -34
+   * - Partition, ``bd_req_*`` and ``bd_rsp_*`` against their budgets
+     - +50.8
+     - about -25
+   * - Flat, worst path across a partition boundary
+     - +119.2
+     - about +43
+   * - Hold at FF, both levels
+     - +15.1 to +18.5
+     - tighter as SLVT cells are added
+
+The setup figures at 833 ps are release 1.0's slack less 76 ps. The run record
+of the grade gives the measured figures.
+
+The backdoor input has 833 - 27 - 500 = 306 ps inside the top, where release
+1.0 used 369 ps. Its pins are on the north edge, and its wires cross the upper
+partitions on 134.5 um of M7. At 12.5 ohm/um and 0.15 fF/um that wire takes
+only about 15 ps, so a wider wire would save about 5 ps, and M7 is already the
+top's highest signal layer. The time must come out of the spine. The
+``bd_req_*`` capture registers are placed at the north edge of the spine,
+directly below the pin columns. The port driver, the M7 wire, one input
+buffer, the register's setup and the 5% late derate must then fit within
+306 ps (the design review, DR-15).
+
+Area and closure
+~~~~~~~~~~~~~~~~
+
+The partition keeps the outline of release 1.0 and must stay at 54%
+utilization, within the two points that the floorplan check allows. Release
+1.0 sits at 54.3% at its floorplan, so the grade's scan netlist can carry
+about 8% more cell area than release 1.0's, and no more. Synthesis retargeted
+at 833 ps is expected to add 10 to 25% of cell area, which would take the core
+to 56 to 59% (the design review, DR-14). The grade therefore lays out release
+1.0's synthesized netlist and closes after synthesis. SLVT swaps come first
+because they keep each cell's footprint, and sizing and buffering follow after
+placement. ``make GRADE=4800 check-floorplan`` checks the grade's placed
+partition as it checks release 1.0's.
+
+You apply the levers in this order:
+
+#. SLVT on the failing cones, within the 28% cap.
+#. Placement, starting with the backdoor capture registers above.
+#. Sizing and buffering.
+#. Useful skew where the next stage has the slack, each case with a written
+   reason.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power rises with the clock and with the leakage of SLVT cells. Scaled from
+release 1.0's sign-off figures, the grade stays inside both shares of the IR
+drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run closing-2)
+     - DDR5-4800, estimate from the plan
+     - Limit
+   * - Partition power
+     - 61.0 mW
+     - about 67 mW
+     -
+   * - Partition IR drop
+     - 0.355%
+     - about 0.39%
+     - 0.5%
+   * - Top IR drop
+     - 1.861%
+     - about 2.05%
+     - 2.5%
+
+``make GRADE=4800 ir-top`` estimates the grade's top IR drop before sign-off.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's partition port budgets are derived at 833 ps from release 1.0's
+flat needs (run closing-2) by release 1.0's rule: the need rounded up to 1 ps,
+plus 30 ps of margin. The need does not shrink with the clock, because it is
+the top's own wire and logic. The partition keeps 806 ps less the budget.
+
+.. list-table:: Budgets outside the partition, functional mode (ps)
+   :header-rows: 1
+
+   * - Group
+     - Need, release 1.0
+     - Budget, release 1.0
+     - Budget, DDR5-4800
+     - Partition's side at 833 ps
+   * - ``cmd*``
+     - 512.9
+     - 527
+     - 543
+     - 263
+   * - ``launch_valid``
+     - 453.9
+     - 477
+     - 484
+     - 322
+   * - ``wr_*``
+     - 456.6
+     - 522
+     - 487
+     - 319
+   * - ``bd_req_*`` (inputs)
+     - 533.1
+     - 598
+     - 564
+     - 242
+   * - ``cfg_*`` (inputs)
+     - 495.2
+     - 524
+     - 526
+     - 280
+   * - ``rst_n``
+     - 336.5
+     - 415
+     - 367
+     - 439
+   * - ``rd_*``
+     - 273.2
+     - 355
+     - 304
+     - 502
+   * - ``bd_req_ready``
+     - 429.0
+     - 496
+     - 459
+     - 347
+   * - ``bd_rsp_*``
+     - 591.7
+     - 655
+     - 622
+     - 184
+   * - ``cfg_rdata``
+     - 624.0
+     - 616
+     - 654
+     - 152
+   * - ``viol_*``
+     - 633.2
+     - 687
+     - 664
+     - 142
+   * - ``scan_in*``
+     - 477.7
+     - 462
+     - 508
+     - 298
+   * - ``scan_out*``
+     - 585.9
+     - 539
+     - 616
+     - 190
+
+Because they come from the needs of the released layouts, these budgets also
+cover ``cfg_rdata``, ``scan_in*`` and ``scan_out*``, whose needs exceeded
+release 1.0's budgets. The budgets are revised once from the grade's own flat
+timing. Both sides are held to them before the closing run, the partition by
+its sign-off and the top by ``make GRADE=4800 port-budgets``, which fails
+where a group's need exceeds its budget.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+You build the grade with ``make GRADE=4800 TARGET``. ``GRADE=1100`` is the
+default and keeps release 1.0's inputs and folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input or result
+     - Partition
+     - Top
+   * - Build folder
+     - ``build/dte_bank_group_4800``
+     - ``build/dte_top_4800``
+   * - Constraints
+     - ``constraints/dte_bank_group_4800.func.sdc`` and ``.shift.sdc``
+     - ``constraints/dte_top_4800.func.sdc`` and ``.shift.sdc``
+   * - Flow settings
+     - ``flow/dte_bank_group/settings_4800.tcl``, which sources release
+       1.0's settings and then overrides them
+     - ``flow/dte_top/settings_4800.tcl``, read last by the top's settings
+   * - Sign-off configuration
+     - ``signoff/dte_bank_group_4800.toml``
+     - ``signoff/dte_top_4800.toml``
+
+Each of the grade's sign-off configurations includes the specification's
+limits of the grade, with die width and height goals at release 1.0's values
+(the design review, DR-17). A ``[frozen]`` table holds the pins and the pin
+order against the layout of release 1.0. ``make signoff`` builds and signs
+off both grades side by side, each with its own checks.
 
 RTL freeze
 ----------
