@@ -13,3 +13,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 # kept 10 ps of aim and ended routed at +0.8 ps, with the layout's and
 # sign-off's extraction apart by about 5 ps.
 set setup_margin 30
+# Hold is repaired to 12 ps, because hold buffers of 20 ps sat on the output
+# paths of cfg_rdata and viol_* at 35 ps each at SS, where the grade's budgets
+# leave 130 ps and less. Flat hold inside a partition has read 4 to 6 ps below
+# its own.
+set hold_margin 12

@@ -125,6 +125,31 @@ foreach net $branch_nets {
 }
 puts "Wide rule on [llength $trunk_nets] trunk nets and [llength $branch_nets] branch nets"
 
+# Delay the clock of the registers that a grade names, for useful skew
+# Each leaf net gets one buffer in front of those registers' clock pins. Only
+# a grade that sets useful_skew_registers runs this step, and its settings
+# give the reason.
+if {[info exists useful_skew_registers]} {
+    set skew_buffers 0
+    set skewed_pins 0
+    foreach pattern $useful_skew_registers {
+        set leaf_pins [dict create]
+        foreach pin [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"] {
+            dict lappend leaf_pins [get_name [get_nets -of_objects $pin]] $pin
+        }
+        if {[dict size $leaf_pins] == 0} {
+            guard_fail skew "no clock pin of a register matches $pattern"
+        }
+        dict for {net pins} $leaf_pins {
+            insert_buffer -buffer_cell $useful_skew_buffer -load_pins $pins -buffer_name useful_skew \
+                -net_name useful_skew
+            incr skew_buffers
+            incr skewed_pins [llength $pins]
+        }
+    }
+    puts "Useful skew: $skew_buffers $useful_skew_buffer cells in front of $skewed_pins clock pins"
+}
+
 # Legalize the trunk and tree buffers
 detailed_placement
 check_placement -verbose

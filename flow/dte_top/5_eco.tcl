@@ -20,7 +20,10 @@ set eco_hold_margin 8
 # takes over the top's own registers and flat timing over the partitions'
 # registers too. Flat timing at FF put that mean about 20 ps earlier and read
 # -17.3 ps of hold on bd_req_data[96], where sign-off of the top read 0.0 ps.
-set eco_input_hold_extra 25
+# A grade's settings may give less.
+if {![info exists eco_input_hold_extra]} {
+    set eco_input_hold_extra 25
+}
 
 # Time the routed design on extracted wires
 read_top_design $results/5_route.odb 1
@@ -37,8 +40,15 @@ report_stage 5_eco_before $reports
 
 # Remember every cell's master, place and status
 set before [dict create]
+set before_nets [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict lappend before_nets [$inst getName] [$net getName]
+        }
+    }
 }
 
 # Return the reference pin of clk's input delays, and the earliest input
@@ -94,7 +104,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 # again after it, because faster cells can shorten a hold path. The routing
 # below covers every cell that changed.
 if {[info exists eco_setup_margin]} {
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence size,vt_swap
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }
 set_input_delay {*}$core_reference -min 0 $core_inputs
@@ -140,14 +150,28 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Route again the nets that a removed buffer drove or was driven by
+# Only a grade whose ECO moves include unbuffer may remove cells.
 set removed 0
 foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
+    if {[$block findInst $name] ne "NULL"} {
+        continue
+    }
+    incr removed
+    if {[dict exists $before_nets $name]} {
+        foreach net_name [dict get $before_nets $name] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL"} {
+                dict set touched $net_name $net
+            }
+        }
     }
 }
-if {$removed > 0} {
+if {$removed > 0 && !([info exists eco_setup_moves] && "unbuffer" in [split $eco_setup_moves ,])} {
     guard_fail eco "$removed cells were removed, whose nets this stage does not track"
+}
+if {$removed > 0} {
+    puts "ECO: $removed buffers removed, their nets routed again"
 }
 foreach net [dict values $touched] {
     set wire [$net getWire]
