@@ -18,7 +18,7 @@ name = "shift"
 sdc = ["constraints/dte_bank_group_4800.shift.sdc"]
 
 # Port budgets of the functional mode, one entry per interface group as in the
-# constraints, from flat timing of release 1.0's routed top
+# constraints, from flat timing of the grade's routed top
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -28,21 +28,21 @@ load_ff = 5.0
 [[timing.port]]
 name = "cmd*"
 modes = ["func"]
-input_ns = [0.0, 0.543]
+input_ns = [0.0, 0.541]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "launch_valid"
 modes = ["func"]
-input_ns = [0.0, 0.484]
+input_ns = [0.0, 0.530]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 0.487]
+input_ns = [0.0, 0.553]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -51,70 +51,70 @@ load_ff = 5.0
 [[timing.port]]
 name = "bd_req_ready"
 modes = ["func"]
-output_ns = [0.0, 0.459]
+output_ns = [0.0, 0.594]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "bd_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.564]
+input_ns = [0.0, 0.582]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "cfg_rdata"
 modes = ["func"]
-output_ns = [0.0, 0.654]
+output_ns = [0.0, 0.676]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.526]
+input_ns = [0.0, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.367]
+input_ns = [0.0, 0.508]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rd_*"
 modes = ["func"]
-output_ns = [0.0, 0.304]
+output_ns = [0.0, 0.532]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "bd_rsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.676]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "viol_*"
 modes = ["func"]
-output_ns = [0.0, 0.664]
+output_ns = [0.0, 0.699]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.508]
+input_ns = [0.0, 0.529]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.616]
+output_ns = [0.0, 0.636]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
