@@ -395,3 +395,145 @@ matches no port, ended as a check that can't run must::
 
     port budgets: FAIL: input group reset_n matches no pin
     PORT BUDGETS FAIL
+
+DDR5-4800 grade
+---------------
+
+The grade's budgets were first derived at 833 ps from release 1.0's flat
+needs of run closing-2, by the same rule: the need rounded up to 1 ps plus
+30 ps. The need does not shrink with the clock, and the partition keeps
+806 ps less the budget. The design specification's section Speed grade
+DDR5-4800 gives that table.
+
+``make GRADE=4800 port-budgets`` now holds each group's need to its budget
+and fails on an overrun. On the grade's fourth layout (g4800-4 in
+``runs.csv``) six groups needed more than the derived budgets (``rd_*`` by
+122.6 ps, ``bd_req_ready`` by 79.1 ps, ``wr_*`` by 33.9 ps, ``bd_rsp_*`` by
+23.6 ps, ``rst_n`` by 3.7 ps, ``viol_*`` by 1.1 ps). The top is repaired
+against the partition's timing views, so it leaves each group the slack that
+the partition's side does not use, and its need grows where the partition is
+fast.
+
+The budgets were revised once from that layout. Each new budget is the need
+rounded up to 1 ps, plus 30 ps, plus half of the slack that the partition's
+own session would keep beyond that, so that a group's surplus is shared
+between the two sides and the top's need can move by more than the margin.
+
+.. list-table:: Budgets outside the partition, DDR5-4800 (ps)
+   :header-rows: 1
+
+   * - Group
+     - Derived
+     - Need, g4800-4
+     - Partition's slack, g4800-4
+     - Revised
+     - Partition's side
+   * - ``cmd*``
+     - 543
+     - 468.3
+     - 41.1
+     - 541
+     - 265
+   * - ``launch_valid``
+     - 484
+     - 438.9
+     - 108.8
+     - 530
+     - 276
+   * - ``wr_*``
+     - 487
+     - 520.9
+     - 69.7
+     - 553
+     - 253
+   * - ``bd_req_*`` (inputs)
+     - 564
+     - 551.9
+     - 11.7
+     - 582
+     - 224
+   * - ``cfg_*`` (inputs)
+     - 526
+     - 497.5
+     - 57.1
+     - 555
+     - 251
+   * - ``rst_n``
+     - 367
+     - 370.7
+     - 249.8
+     - 508
+     - 298
+   * - ``rd_*``
+     - 304
+     - 426.6
+     - 304.9
+     - 532
+     - 274
+   * - ``bd_req_ready``
+     - 459
+     - 538.1
+     - 160.3
+     - 594
+     - 212
+   * - ``bd_rsp_*``
+     - 622
+     - 645.6
+     - 53.2
+     - 676
+     - 130
+   * - ``cfg_rdata``
+     - 654
+     - 631.8
+     - 36.0
+     - 676
+     - 130
+   * - ``viol_*``
+     - 664
+     - 665.1
+     - 38.9
+     - 699
+     - 107
+   * - ``scan_in*``
+     - 508
+     - 450.8
+     - 70.8
+     - 529
+     - 277
+   * - ``scan_out*``
+     - 616
+     - 555.9
+     - 71.1
+     - 636
+     - 170
+
+Both sides were then held to the revised budgets on the fifth layout
+(g4800-5), which the partition's flow built against them. The top's need of
+every group lies within its budget, by at least 81.8 ps (``bd_req_*``), and
+the partition's own session meets every budget, by at least 10.9 ps
+(``bd_rsp_*``); its sign-off reads the partition's setup at +12.3 ps::
+
+    port budgets: bd_req_*      inp       500.2      582.0      -81.8  within
+    port budgets: bd_rsp_*      out       538.4      676.0     -137.6  within
+    port budgets: viol_*        out       601.8      699.0      -97.2  within
+    PORT BUDGETS PASS
+    partition ports: bd_rsp_*       out            10.9 bd_rsp_data[127]               47.8 bd_rsp_data[125]
+
+The check holds the top to the budgets after each layout, not inside the
+top's flow, which still repairs against the partition's views. Hold budgets
+stay at a minimum delay of 0 ps.
+
+Release 1.0's overruns in the check
+-----------------------------------
+
+With the check now failing on an overrun, release 1.0's three known
+overruns are listed in ``scripts/flat_timing/misses_1100.txt``, each with the
+most it may exceed its budget by and the reason, so that ``make port-budgets``
+on the released layouts reports them and passes. A listed group that falls
+within its budget fails the check, as does one that exceeds its bound. On a
+rebuild of the released layouts it read the figures of closing-2::
+
+    port budgets: cfg_rdata     out       624.0      616.0        8.0  listed miss (up to 8.5 ps): ...
+    port budgets: scan_in*      inp       477.7      462.0       15.7  listed miss (up to 16.0 ps): ...
+    port budgets: scan_out*     out       585.9      539.0       46.9  listed miss (up to 47.0 ps): ...
+    PORT BUDGETS PASS

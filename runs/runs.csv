@@ -29,3 +29,13 @@ budgets-2-top,2026-12-21,ec4169f,dte_top,detailed route,29.4,0,18.9,0,0,36655,,t
 cts-root-1,2026-12-21,9c33c2c,dte_top,final,14.8,0,16.7,0,0,36767,,closing-1 build with the tree builder's root buffer removed so that the trunk drives the first split: insertion 292.6 to 298.5 ps to the partition pins and 522.9 ps to the spine's worst flop at SS (closing-1 323.5 to 329.0 and 550.0); flat skew 79.7 ps SS; no sign-off run
 closing-2-bg,2026-12-21,ea5d0f5,dte_bank_group,sign-off,41.7,0,15.1,0,0,19453,5292.1,make signoff from a clean checkout: SIGNOFF PASS with 27 checks passed; layout identical to budgets-2; flow SS setup +31.1 ps and FF hold +15.5 ps; IR 0.355% VDD and 0.326% VSS; power 61.0 mW; mutants 29 of 30 and 20 of 20
 closing-2-top,2026-12-21,ea5d0f5,dte_top,sign-off,13.3,0,18.5,0,0,22105,5692.3,make signoff from a clean checkout: SIGNOFF PASS with 28 checks passed; flow SS setup +29.4 ps and FF hold +18.9 ps after the ECO (36655 cells); insertion 282.7 to 294.4 ps to the partition pins (flow) and 513.2 ps flat with 83.4 ps skew at SS; IR 1.861% VDD and 1.573% VSS; power 513.9 mW; make measures and make views-check passed; three port budget groups exceeded by 8.0 to 46.9 ps
+rebuild-1100-1,2026-12-21,4b0246f,both,final,,,,,,,,clean clone of 4b0246f built with make all (grade 1100): final DEF of dte_bank_group sha256 7f32c1de...51fc1 and of dte_top 22c9b976...60e7b; equal to a clean build of 86bbfa1 (release 1.0) on the same machine
+g4800-1,2026-12-21,uncommitted,dte_bank_group,final,0.8,0,12.6,0,0,34604,5283.7,first layout of the DDR5-4800 grade at 833 ps: release 1.0's netlist and settings with SLVT open to repair (settings of fc980d4 without its 30 ps setup aim); 1756 SLVT cells after placement; worst cfg_rdata outputs behind 35 ps hold buffers
+g4800-1,2026-12-21,uncommitted,dte_top,final,-3.6,-4.9,17.1,0,0,45742,,top on the g4800-1 partition with SLVT open to repair: +8.3 ps before the ECO and -3.6 ps after it at bd_req_data[49]; 3530 SLVT cells after placement; insertion 268.9 ps to the partition pins and 471.9 ps to the top's flops
+g4800-2,2026-12-21,fc980d4,dte_bank_group,final,8.1,0,16.5,0,0,34630,5315.1,partition setup aim 30 ps
+g4800-2,2026-12-21,fc980d4,dte_top,final,-17.8,-164.7,17.9,0,0,44510,,ECO setup step by sizing and Vt swap; the new partition views moved the worst path to bd_rsp_ready into 160 response registers (outputs of those registers +64.6 ps)
+g4800-3,2026-12-21,uncommitted,dte_top,final,-17.8,-51.6,11.6,0,0,35565,,useful skew by a BUFx4 in front of the response registers on 13 leaves (responses -1.9 ps; registers 50 ps after the mean of the top's flops, 523.0 ps); ECO input hold margin 15 ps; bd_req_data[77] -17.8 ps with two hold buffers that its final timing did not need
+g4800-4,2026-12-21,uncommitted,dte_top,final,3.5,0,10.3,0,0,44041,,hold aim 10 ps ahead of the ECO, ECO may remove buffers, skew buffer BUFx12f SLVT (496.1 ps to the latest flop); sign-off slack check -7.7 ps at bd_req_data[140] and hold +9.8 ps; make port-budgets failed on six groups against the derived budgets
+g4800-5,2026-12-21,bba74ff,dte_bank_group,final,0.8,0,6.3,0,0,32880,5152.3,partition on the revised budgets with a 12 ps hold aim; sign-off slack check setup +12.3 ps and hold +7.8 ps; 2838 SLVT cells (9.55%)
+g4800-5,2026-12-21,bba74ff,dte_top,final,31.2,0,10.2,0,0,34089,,no extra ECO input hold margin, ECO setup aim 35 ps; sign-off slack check setup +9.0 ps and hold +9.9 ps; make port-budgets passed (every group within its revised budget by at least 81.8 ps); 6571 SLVT cells (19.28%); insertion 256.4 to 278.8 ps to the partition pins and 484.6 ps to the top's flops
+rebuild-1100-2,2026-12-21,bba74ff,both,final,,,,,,,,clean clone of bba74ff built with make all (grade 1100): both final DEF files equal to release 1.0's by SHA-256; make port-budgets (1.0's three listed overruns at their closing-2 figures) and make check-floorplan passed on them
