@@ -472,6 +472,72 @@ closing-2).
 
 The longest chain takes 7,772 shift cycles.
 
+DDR5-4800 grade
+---------------
+
+The same block also comes as a DDR5-4800 grade, with ``clk`` at 833 ps and
+every cycle count, outline, pin and pin order of release 1.0. You build its
+layouts and views with ``make GRADE=4800 views`` into
+``build/dte_bank_group_4800/`` and ``build/dte_top_4800/``, with the same file
+names as above, and both grades drop into the same place in the chip
+floorplan. Its views' SDC resolve the budgets at 833 ps. Port budgets outside
+the top are release 1.0's: DFI 320 ps, backdoor 500 ps, register port 1.6 ns.
+
+The grade's partition port budgets differ from release 1.0's. They were
+derived from release 1.0's flat needs and revised once from the grade's own
+flat timing, and ``make GRADE=4800 port-budgets`` holds both sides to them.
+
+.. list-table:: Partition port budgets of the DDR5-4800 grade (ps)
+   :header-rows: 1
+
+   * - Group
+     - Outside
+     - Partition's side
+   * - ``cmd*``
+     - 541
+     - 265
+   * - ``launch_valid``
+     - 530
+     - 276
+   * - ``wr_*``
+     - 553
+     - 253
+   * - ``bd_req_*`` (inputs)
+     - 582
+     - 224
+   * - ``cfg_*`` (inputs)
+     - 555
+     - 251
+   * - ``rst_n``
+     - 508
+     - 298
+   * - ``rd_*``
+     - 532
+     - 274
+   * - ``bd_req_ready``
+     - 594
+     - 212
+   * - ``bd_rsp_*``
+     - 676
+     - 130
+   * - ``cfg_rdata``
+     - 676
+     - 130
+   * - ``viol_*``
+     - 699
+     - 107
+   * - ``scan_in*``
+     - 529
+     - 277
+   * - ``scan_out*``
+     - 636
+     - 170
+
+The grade carries more SLVT than release 1.0 (10.8% of the design's cells
+against 2.3%), so its leakage and power are higher. The top's backdoor
+response registers are clocked one buffer later than their leaf, which moves
+slack from their outputs to the ``bd_rsp_ready`` paths into them.
+
 Known weaknesses
 ----------------
 
@@ -493,4 +559,11 @@ Known weaknesses
   needs its own run.
 - ``rd_valid`` of every partition and two scan pins of each placement are
   left open or tied off at the top, so they carry no timing.
+- The top's flow repairs against the partition's timing views, not its port
+  budgets, so each layout can move the top's need of a group. The budget
+  check after each layout holds it (``make port-budgets``), and release 1.0
+  keeps three known overruns, listed with their bounds.
+- At both grades, sign-off reads the top's backdoor inputs 11 to 22 ps worse
+  than the flow's timer, since the two pick different reference registers
+  and extract the long M7 port nets differently.
 
