@@ -16,6 +16,23 @@ dte_bank_group,setup_slack_ns,0.041733
 dte_bank_group,synth_cells,19453
 dte_bank_group,timed_endpoints,33604
 dte_bank_group,wire_length_um,393753
+dte_bank_group_4800,bench_burst_interval_cycles,4
+dte_bank_group_4800,bench_burst_interval_cycles_mixed,4
+dte_bank_group_4800,bench_burst_interval_cycles_read,4
+dte_bank_group_4800,bench_burst_interval_cycles_write,4
+dte_bank_group_4800,cell_area_um2,5152.34
+dte_bank_group_4800,core_area_um2,20808.6
+dte_bank_group_4800,die_area_um2,22080.2
+dte_bank_group_4800,die_aspect,1.22129
+dte_bank_group_4800,excepted_endpoints,0
+dte_bank_group_4800,exceptions,4
+dte_bank_group_4800,hold_slack_ns,0.007758
+dte_bank_group_4800,period_ns,0.833
+dte_bank_group_4800,power_mw,66.7805
+dte_bank_group_4800,setup_slack_ns,0.01232
+dte_bank_group_4800,synth_cells,19453
+dte_bank_group_4800,timed_endpoints,33604
+dte_bank_group_4800,wire_length_um,389287
 dte_top,bench_burst_interval_cycles,4
 dte_top,bench_burst_interval_cycles_mixed,4
 dte_top,bench_burst_interval_cycles_read,4
