@@ -160,12 +160,14 @@ ci:
 # Each grade's levels are built and signed off partition first, and the top's
 # IR estimate draws the partition's power from the partition's run, so it
 # comes between the two; the grade's own checks run beside them on the same
-# layouts. The grades run side by side, each in a make of its own with its
-# log in build/, and every step of each runs; the target fails if any does.
+# layouts. The 1,100 MHz grade's layouts come first, then the grades run side
+# by side, each in a make of its own with its log in build/, and every step of
+# each runs; the target fails if any does.
 SIGNOFF_GRADES ?= 1100 4800
 
 signoff: designs synth-bg synth-top
 	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
 	@status=0; pids=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "Sign-off of grade $$grade, log in $(BUILD)/signoff_grade_$$grade.log"; \
@@ -180,7 +182,11 @@ signoff: designs synth-bg synth-top
 	exit $$status
 
 # One grade: its layouts, both levels' sign-off and its own checks
-signoff-grade: designs synth-bg synth-top $(SIGNOFF_LAYOUTS)
+# A grade other than 1100 holds its pins against the 1,100 MHz grade's final
+# DEF files, which make signoff builds first.
+FROZEN_DEFS := $(if $(GRADE_SUFFIX),$(BUILD)/dte_bank_group/6_final.def $(BUILD)/dte_top/6_final.def)
+
+signoff-grade: designs synth-bg synth-top $(SIGNOFF_LAYOUTS) $(FROZEN_DEFS)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks$(GRADE_SUFFIX).log 2>&1 & own=$$!; \
 	signoff run signoff/dte_bank_group$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
