@@ -8,3 +8,8 @@ routed views), made by ``make build/dte_top/3_place.png``
 ``dte_bank_group.png`` is the partition after placement, made by ``make
 image-bg`` (``flow/common/layout_image.tcl``) in the final partition run of
 commit 9e505ba. Both come from OpenROAD reading the DEF of the stage.
+
+``dte_top_4800_routed.png`` is the DDR5-4800 grade's top after routing, in
+layout g4800-5 of commit bba74ff, made by ``make GRADE=4800 picture-top``
+from the grade's final DEF, at half the resolution and without the power
+grid, like ``dte_top_routed.png`` of release 1.0.
