@@ -195,3 +195,70 @@ SLVT of the fifth layout, from ``scripts/slvt_share.py``:
 
 The partition places at 55.6% utilization, as release 1.0's does, and its
 floorplan at 54.3%, because the grade lays out the same synthesized netlist.
+
+Full sign-off of the fifth layout (g4800-signoff-1)
+---------------------------------------------------
+
+``make GRADE=4800 signoff-grade SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` ran
+the full sign-off of both levels on layout g4800-5 in the working build,
+with the top's IR estimate between them and the grade's own checks beside
+them. It recorded both levels' figures in ``runs/signoff.csv``::
+
+    SIGNOFF FAIL dte_bank_group_4800 (not signed off): 28 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dte_top_4800 (not signed off): 28 passed; failed: gatesim, levels; not applicable: antenna, rebuilt, faults, record
+    own checks of grade 4800 passed
+
+Every timing, layout, power, IR, DRC, LVS, mutant and bench check passed at
+both levels. The one failure is the gate-level run ``registers`` from
+random start seed 2, on the synthesized and the final netlist of each
+level::
+
+    fail final/test=registers: fails from seed2: %Error: dte_tb.sv:98: Assertion failed in dte_tb.fail: cycle 4318: model: refresh debt of bank 0 reached the postponement limit at cycle 4318
+
+The same run fails the same way on the RTL at 833 ps from that start, and
+passes on the RTL at 909 ps and from the other starts at 833 ps (all ones,
+seeds 1 and 3 to 10, run with the sign-off's RTL bench). The run keeps the
+reset refresh interval of the DUT, and its register-port accesses on the
+4 ns ``reg_clk`` take more core cycles at 833 ps than at 909 ps, so the
+reference model's refresh debt reaches the postponement limit, which the
+model does not follow as a violation. The RTL, testbench and model are
+release 1.0's and stay unchanged for the grade, so no layout can mend it. It
+stands in ``signoff/pending`` for both levels, and the top's ``levels`` check
+failed only because the partition's run said FAIL.
+
+.. list-table:: Sign-off figures, DDR5-4800 (run g4800-signoff-1)
+   :header-rows: 1
+
+   * - Figure
+     - ``dte_bank_group_4800``
+     - ``dte_top_4800``
+   * - Setup at SS (func)
+     - +12.3 ps at the ``bd_rsp_data[127]`` budget
+     - +9.0 ps, ``bd_req_data[126]``
+   * - Hold at FF
+     - +7.8 ps
+     - +9.9 ps
+   * - Static IR drop, VDD and VSS
+     - 0.349%, 0.387%
+     - 2.039%, 1.724%
+   * - Power
+     - 66.78 mW
+     - 562.41 mW
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - DRC
+     - pass, 48 windows
+     - pass, 476 windows
+   * - Bench's RTL runs
+     - 49.9 s
+     - 45.7 s
+
+The grade's own checks on the same build all passed: scan shift at both
+levels, the reset X checks, flat timing in both modes (SS setup +45.4 ps and
+hold +13.2 ps, FF hold +8.5 ps, shift SS setup +375.9 ps), clock insertion
+(484.8 ps at SS to the worst flop, a useful-skew response register; 440.3 to
+463.3 ps into the eight placements; core skew 85.9 ps at SS, 39.0 ps at FF,
+52.1 ps at TT), SLVT share (10.77% of the design), the floorplan check,
+launch to first beat at 833 ps (7 cycles in all 32 banks), the port budgets
+and the views read check.

@@ -39,3 +39,5 @@ g4800-4,2026-12-21,uncommitted,dte_top,final,3.5,0,10.3,0,0,44041,,hold aim 10 p
 g4800-5,2026-12-21,bba74ff,dte_bank_group,final,0.8,0,6.3,0,0,32880,5152.3,partition on the revised budgets with a 12 ps hold aim; sign-off slack check setup +12.3 ps and hold +7.8 ps; 2838 SLVT cells (9.55%)
 g4800-5,2026-12-21,bba74ff,dte_top,final,31.2,0,10.2,0,0,34089,,no extra ECO input hold margin, ECO setup aim 35 ps; sign-off slack check setup +9.0 ps and hold +9.9 ps; make port-budgets passed (every group within its revised budget by at least 81.8 ps); 6571 SLVT cells (19.28%); insertion 256.4 to 278.8 ps to the partition pins and 484.6 ps to the top's flops
 rebuild-1100-2,2026-12-21,bba74ff,both,final,,,,,,,,clean clone of bba74ff built with make all (grade 1100): both final DEF files equal to release 1.0's by SHA-256; make port-budgets (1.0's three listed overruns at their closing-2 figures) and make check-floorplan passed on them
+g4800-signoff-1,2026-12-21,bba74ff,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453,5152.3,full sign-off of layout g4800-5 with --record (make GRADE=4800 signoff-grade in the working build): 28 checks passed and gatesim failed on run registers from random start seed 2 (fails on the RTL as well; pending row added after this run); IR 0.349% VDD and 0.387% VSS; power 66.78 mW; mutants 29 of 30 and 20 of 20; DRC 48 windows
+g4800-signoff-1,2026-12-21,bba74ff,dte_top_4800,sign-off,9.0,0,9.9,0,0,22105,5445.3,full sign-off of layout g4800-5 with --record: 28 checks passed; gatesim failed the same way and levels failed on the partition's FAIL; IR 2.039% VDD and 1.724% VSS (flow estimate 1.99% and 1.64%); power 562.41 mW; mutants 28 of 30 and 20 of 20; DRC pass on 476 windows; own checks of the grade passed on the same build (flat SS +45.4/+13.2 ps, FF hold +8.5 ps; insertion 484.8 ps, skew 85.9 ps SS)

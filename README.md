@@ -22,6 +22,12 @@ clean checkout of commit ea5d0f5 (run closing-2) gave SIGNOFF PASS for the
 partition and for the top, and the project's own checks passed on the same
 build. The release section below names what backs each figure.
 
+A second speed grade, DDR5-4800, runs the same block at 1.2 GHz (833 ps) with
+the same RTL, cycle counts, outlines and pins (`make GRADE=4800`). Its layouts
+have passed sign-off's timing and every other check at both levels apart from
+one gate-level testbench run; release 1.1 is not declared yet. The section
+DDR5-4800 grade gives its figures and what is open.
+
 ## Targets and results
 
 Every figure below comes from run closing-2: one `make signoff
@@ -100,6 +106,61 @@ run's pass condition.
   corner, netlist and SDC per mode and corner; `doc/integration.rst` is the
   integration guide.
 
+## DDR5-4800 grade
+
+The DDR5-4800 grade lays out release 1.0's synthesized netlists at 833 ps
+with its own constraints, settings and partition port budgets (`make
+GRADE=4800`, build folders `build/dte_bank_group_4800` and
+`build/dte_top_4800`). The design specification, section Speed grade
+DDR5-4800, derives its budgets, and `runs/grade_4800.rst` records the five
+layouts that closed it, with the worst paths before and after each change.
+
+The figures below come from run g4800-signoff-1: the full sign-off of both
+levels with `--record` (`make GRADE=4800 signoff-grade`, 6 jobs) on layout
+g4800-5 of commit bba74ff, with the grade's own checks on the same build. It
+ran in a working build, not from a clean checkout, so it is no release run.
+
+| Target | Specification | Partition `dte_bank_group_4800` | Top `dte_top_4800` |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | +12.3 ps (sign-off, at the `bd_rsp_data[127]` budget) | +9.0 ps (sign-off, backdoor inputs); +45.4 ps flat across both levels (own) |
+| Hold at SS and FF | slack >= 0 | +7.8 ps at FF (sign-off) | +9.9 ps at FF (sign-off); +8.5 ps at FF flat (own) |
+| Shift mode | slack >= 0 | setup +7.26 ns, hold +7.8 ps (sign-off) | +375.9 ps and +10.2 ps flat (own) |
+| Throughput | one 640-bit burst every 4 cycles | 4.00 cycles a burst (sign-off bench figures) | 4.00 cycles a burst (sign-off bench figures) |
+| Launch to first beat | at most 9 cycles, equal for all 32 banks | 7 cycles in every bank at 833 ps (`make GRADE=4800 launch-to-beat-grade`) | |
+| Clock insertion | at most 590 ps (plan 530 ps, 300 ps of it to the partition pins) | flops 145.4 to 198.1 ps and SRAMs 135.1 to 179.6 ps inside at SS (flow) | 484.8 ps at SS to the worst flop and 440.3 to 463.3 ps into the eight placements, flat (own); 256.4 to 278.8 ps to the partition pins (flow) |
+| Core skew | at most 100 ps | | 85.9 ps at SS, 39.0 ps at FF, 52.1 ps at TT (own) |
+| Outline and pins | release 1.0's die, pins and pin order | 164.214 x 134.460 um; pins and pin order equal to 1.0's (sign-off `frozen`) | 699.462 x 330.480 um; pins and pin order equal to 1.0's (sign-off `frozen`) |
+| Partition utilization | 54% within two points | 54.3% at the floorplan, 55.6% placed (`make GRADE=4800 check-floorplan`) | |
+| Static IR drop | 0.5% partition, 2.5% top | 0.349% VDD, 0.387% VSS (sign-off) | 2.039% VDD, 1.724% VSS (sign-off); 1.99% and 1.64% (flow estimate at the partition's 66.8 mW) |
+| Power | | 66.8 mW (sign-off) | 562.4 mW (sign-off) |
+| SLVT share | at most 28% of cells | 9.55% (2,838 of 29,717 cells) | 19.28% of the top's 34,089 cells; 10.77% of the whole design (own) |
+| Cells | partition at most 40,000 in the grade's limits | 19,453 after synthesis (release 1.0's netlist), 29,717 placed with buffers | 22,105 after synthesis |
+| Port budgets | both sides held to the partition's budgets | every group within its budget, by at least 10.9 ps (`bd_rsp_*`, own) | every group's need within its budget, by at least 81.8 ps (`bd_req_*`, `make GRADE=4800 port-budgets`) |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in this run: 28 checks passed, `gatesim` failed on run `registers` from random start seed 2 (now a pending row) | SIGNOFF FAIL in this run: 28 checks passed, `gatesim` failed the same way and `levels` on the partition's FAIL |
+
+The grade's own checks of `make signoff` all passed on the same layouts:
+scan shift of both levels, the reset X checks on the RTL, synthesized and
+final netlists, flat timing at SS, FF and TT in both modes, clock insertion,
+SLVT share, the floorplan check, launch to first beat at 833 ps, the port
+budgets and the views read check.
+
+Open for the grade:
+
+- The testbench's gate-level run `registers` from random start seed 2 fails
+  at both levels at 833 ps, and fails the same way on the RTL: the run keeps
+  the reset refresh interval, and its register-port accesses on the 4 ns
+  `reg_clk` take more core cycles at 833 ps, so the reference model's
+  refresh debt reaches its postponement limit. The same start passes at
+  909 ps and every other start passes at 833 ps. The testbench and model are
+  release 1.0's and are not changed for the grade, so the row stands in
+  `signoff/pending`, and with it a level can read SIGNOFF OPEN at best, not
+  PASS.
+- Release 1.1 needs one `make signoff` from a clean checkout that gives
+  every level's recorded figures again. It has not run.
+- Four further DRC draws of the grade's top have not run; two of four on
+  release 1.0's top have (`runs/drc_draws.rst`).
+
 ## Using the repository
 
 You need the sign-off command `signoff`, which is the project's sign-off: only
@@ -125,7 +186,9 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make views-check` | each level's hand-off views read in a fresh timing session |
 | `make port-budgets`, `make partition-ports` | the top's need at each partition port group from flat timing, and the partition's own slack against its budgets |
 | `make dfi-pins` | the DFI pin table of the integration notes, from the routed top |
-| `make signoff` | every level from a clean checkout to GDS, then the full sign-off of the partition, the top's IR estimate and the full sign-off of the top (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`) |
+| `make signoff` | both grades from a clean checkout to GDS, then for each grade side by side the full sign-off of the partition, the top's IR estimate and the full sign-off of the top, with the grade's own checks beside them (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`, `SIGNOFF_GRADES`); it fails when any sign-off or own check fails |
+| `make own-checks` | one grade's own checks: `make measures`, the floorplan check, launch to first beat at the grade's period, the port budgets and the views read check |
+| `make GRADE=4800 TARGET` | any flow, check or view target for the DDR5-4800 grade, in its own build folders; `GRADE=1100` is the default |
 
 Every stage is redone when the content of its inputs changes, and `make
 signoff` rebuilds every result from committed files. Put `build/` on a disk
@@ -161,8 +224,10 @@ Open, and known weaknesses:
   8.0 ps. The partition's own slack on each of them is larger than the
   overrun and flat timing meets every path across the boundary with at least
   119.2 ps at SS, so the block meets timing, but the budgets do not hold for
-  these groups. Nothing times the top against the budgets, and each revision
-  moves the layouts (`runs/flat_timing.rst`).
+  these groups. Nothing times the top against the budgets inside its flow,
+  and each revision moves the layouts (`runs/flat_timing.rst`). `make
+  port-budgets` now fails on an overrun and lists these three with their
+  bounds in `scripts/flat_timing/misses_1100.txt`.
 
 - Mutant survivors that no test reaches: the read FIFO's full flag and bit 3
   of its count (at most 7 reads are ever queued), and a command-assembly
