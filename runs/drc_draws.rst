@@ -28,15 +28,27 @@ its own partition from a run in which both passed.
      - 0
      - 394,108 in 17 rules
      - 5,994 s
+   * - seed 4
+     - 476
+     - 0
+     - 395,377 in 17 rules
+     - 6,672 s
+   * - seed 5
+     - 476
+     - 0
+     - 385,409 in 17 rules
+     - 6,641 s
 
-Both draws passed, with no marker in a rule that stock blocks keep clean.
+All four draws passed, with no marker in a rule that stock blocks keep
+clean, so no marker was judged and the release needs no fix.
 ``scripts/drc_windows.py`` placed each draw's windows on the grid from the
 shapes in each window's GDS, since the draw itself prints no coordinates;
-one window of seed 2 shares its estimated place with another, so its counts
-are estimates to within one window. Seeds 2 and 3 read 729 distinct windows
-together and share 222, more than a uniform draw would give (about 95), so
-the draw is not uniform over the die. The windows of each draw, as column and
-row, are in ``runs/drc_windows_1100.txt``, the script's output.
+one window each of seeds 2, 4 and 5 shares its estimated place with another,
+so the counts below are estimates to within a window a draw. Together the
+four draws read 1,071 distinct windows, 45% of the die. Any two share 218 to
+237 windows, more than a uniform draw would give (about 95), so the draw is
+not uniform over the die. The windows of each draw, as column and row, are in
+``runs/drc_windows_1100.txt``, the script's output.
 
-Not run yet: seeds 4 and 5 on the 1.0 top, the default draw's window list
-(run closing-2's build is gone), and the four draws on the DDR5-4800 top.
+Not run yet: the default draw's window list (run closing-2's build is gone),
+and the four draws on the DDR5-4800 top.

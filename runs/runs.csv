@@ -41,3 +41,5 @@ g4800-5,2026-12-21,bba74ff,dte_top,final,31.2,0,10.2,0,0,34089,,no extra ECO inp
 rebuild-1100-2,2026-12-21,bba74ff,both,final,,,,,,,,clean clone of bba74ff built with make all (grade 1100): both final DEF files equal to release 1.0's by SHA-256; make port-budgets (1.0's three listed overruns at their closing-2 figures) and make check-floorplan passed on them
 g4800-signoff-1,2026-12-21,bba74ff,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453,5152.3,full sign-off of layout g4800-5 with --record (make GRADE=4800 signoff-grade in the working build): 28 checks passed and gatesim failed on run registers from random start seed 2 (fails on the RTL as well; pending row added after this run); IR 0.349% VDD and 0.387% VSS; power 66.78 mW; mutants 29 of 30 and 20 of 20; DRC 48 windows
 g4800-signoff-1,2026-12-21,bba74ff,dte_top_4800,sign-off,9.0,0,9.9,0,0,22105,5445.3,full sign-off of layout g4800-5 with --record: 28 checks passed; gatesim failed the same way and levels failed on the partition's FAIL; IR 2.039% VDD and 1.724% VSS (flow estimate 1.99% and 1.64%); power 562.41 mW; mutants 28 of 30 and 20 of 20; DRC pass on 476 windows; own checks of the grade passed on the same build (flat SS +45.4/+13.2 ps, FF hold +8.5 ps; insertion 484.8 ps, skew 85.9 ps SS)
+g4800-signoff-2,2026-12-21,179ba02,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453,5152.3,full sign-off again on the same layout without --record and with the pending row: SIGNOFF OPEN with 29 checks passed and gatesim open; the record check found all 19 figures equal to g4800-signoff-1
+drc-draws-1100,2026-12-21,86bbfa1,dte_top,drc,,,,,0,,,sign-off drc of the released 1.0 top (rebuild with equal DEF) with --seed 2 3 4 5 and --only drc, 3 jobs each: 476 windows a draw, no judged marker in any, 1071 distinct windows of 2380 in the four draws

@@ -137,7 +137,7 @@ ran in a working build, not from a clean checkout, so it is no release run.
 | Cells | partition at most 40,000 in the grade's limits | 19,453 after synthesis (release 1.0's netlist), 29,717 placed with buffers | 22,105 after synthesis |
 | Port budgets | both sides held to the partition's budgets | every group within its budget, by at least 10.9 ps (`bd_rsp_*`, own) | every group's need within its budget, by at least 81.8 ps (`bd_req_*`, `make GRADE=4800 port-budgets`) |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in this run: 28 checks passed, `gatesim` failed on run `registers` from random start seed 2 (now a pending row) | SIGNOFF FAIL in this run: 28 checks passed, `gatesim` failed the same way and `levels` on the partition's FAIL |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in this run: 28 checks passed, `gatesim` failed on run `registers` from random start seed 2; SIGNOFF OPEN in run g4800-signoff-2 with the pending row (29 passed, the record check equal to this run's figures) | SIGNOFF FAIL in this run: 28 checks passed, `gatesim` failed the same way and `levels` on the partition's FAIL |
 
 The grade's own checks of `make signoff` all passed on the same layouts:
 scan shift of both levels, the reset X checks on the RTL, synthesized and
@@ -158,8 +158,10 @@ Open for the grade:
   PASS.
 - Release 1.1 needs one `make signoff` from a clean checkout that gives
   every level's recorded figures again. It has not run.
-- Four further DRC draws of the grade's top have not run; two of four on
-  release 1.0's top have (`runs/drc_draws.rst`).
+- Four further DRC draws of the grade's top have not run. On release 1.0's
+  top, four further draws (seeds 2 to 5, 476 windows each, 1,071 distinct
+  windows of 2,380 together) found no marker, so 1.0 needs no fix release
+  (`runs/drc_draws.rst`).
 
 ## Using the repository
 
