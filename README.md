@@ -124,7 +124,7 @@ ran in a working build, not from a clean checkout, so it is no release run.
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | +12.3 ps (sign-off, at the `bd_rsp_data[127]` budget) | +9.0 ps (sign-off, backdoor inputs); +45.4 ps flat across both levels (own) |
 | Hold at SS and FF | slack >= 0 | +7.8 ps at FF (sign-off) | +9.9 ps at FF (sign-off); +8.5 ps at FF flat (own) |
-| Shift mode | slack >= 0 | setup +7.26 ns, hold +7.8 ps (sign-off) | +375.9 ps and +10.2 ps flat (own) |
+| Shift mode | slack >= 0 | setup +7.26 ns, hold +7.8 ps (sign-off) | setup +380.1 ps, hold +9.9 ps (sign-off); +375.9 ps and +10.2 ps flat (own) |
 | Throughput | one 640-bit burst every 4 cycles | 4.00 cycles a burst (sign-off bench figures) | 4.00 cycles a burst (sign-off bench figures) |
 | Launch to first beat | at most 9 cycles, equal for all 32 banks | 7 cycles in every bank at 833 ps (`make GRADE=4800 launch-to-beat-grade`) | |
 | Clock insertion | at most 590 ps (plan 530 ps, 300 ps of it to the partition pins) | flops 145.4 to 198.1 ps and SRAMs 135.1 to 179.6 ps inside at SS (flow) | 484.8 ps at SS to the worst flop and 440.3 to 463.3 ps into the eight placements, flat (own); 256.4 to 278.8 ps to the partition pins (flow) |
