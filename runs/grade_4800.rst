@@ -217,11 +217,12 @@ level::
 
 The same run fails the same way on the RTL at 833 ps from that start, and
 passes on the RTL at 909 ps and from the other starts at 833 ps (all ones,
-seeds 1 and 3 to 10, run with the sign-off's RTL bench). The run keeps the
-reset refresh interval of the DUT, and its register-port accesses on the
-4 ns ``reg_clk`` take more core cycles at 833 ps than at 909 ps, so the
-reference model's refresh debt reaches the postponement limit, which the
-model does not follow as a violation. The RTL, testbench and model are
+seeds 1 and 3 to 10, run with the sign-off's RTL bench). This record
+first gave the reset refresh interval as the cause; diagnostic builds after
+run release-1.1 showed that it is not: the run's register sweep writes the
+random value 0 to ``REF_POSTPONE`` at 833 ps from this start, and the
+reference model's first refresh step after reset finds the debt at that
+limit and flags the bench's stimulus (``runs/release_1_1.rst``). The RTL, testbench and model are
 release 1.0's and stay unchanged for the grade, so no layout can mend it. It
 stands in ``signoff/pending`` for both levels, and the top's ``levels`` check
 failed only because the partition's run said FAIL.

@@ -34,12 +34,18 @@ g4800-1,2026-12-21,uncommitted,dte_bank_group,final,0.8,0,12.6,0,0,34604,5283.7,
 g4800-1,2026-12-21,uncommitted,dte_top,final,-3.6,-4.9,17.1,0,0,45742,,top on the g4800-1 partition with SLVT open to repair: +8.3 ps before the ECO and -3.6 ps after it at bd_req_data[49]; 3530 SLVT cells after placement; insertion 268.9 ps to the partition pins and 471.9 ps to the top's flops
 g4800-2,2026-12-21,fc980d4,dte_bank_group,final,8.1,0,16.5,0,0,34630,5315.1,partition setup aim 30 ps
 g4800-2,2026-12-21,fc980d4,dte_top,final,-17.8,-164.7,17.9,0,0,44510,,ECO setup step by sizing and Vt swap; the new partition views moved the worst path to bd_rsp_ready into 160 response registers (outputs of those registers +64.6 ps)
-g4800-3,2026-12-21,uncommitted,dte_top,final,-17.8,-51.6,11.6,0,0,35565,,useful skew by a BUFx4 in front of the response registers on 13 leaves (responses -1.9 ps; registers 50 ps after the mean of the top's flops, 523.0 ps); ECO input hold margin 15 ps; bd_req_data[77] -17.8 ps with two hold buffers that its final timing did not need
-g4800-4,2026-12-21,uncommitted,dte_top,final,3.5,0,10.3,0,0,44041,,hold aim 10 ps ahead of the ECO, ECO may remove buffers, skew buffer BUFx12f SLVT (496.1 ps to the latest flop); sign-off slack check -7.7 ps at bd_req_data[140] and hold +9.8 ps; make port-budgets failed on six groups against the derived budgets
+g4800-3,2026-12-21,uncommitted,dte_top,final,-17.8,-51.6,11.6,0,0,35565,,"useful skew by a BUFx4 in front of the response registers on 13 leaves (responses -1.9 ps; registers 50 ps after the mean of the top's flops, 523.0 ps); ECO input hold margin 15 ps; bd_req_data[77] -17.8 ps with two hold buffers that its final timing did not need"
+g4800-4,2026-12-21,uncommitted,dte_top,final,3.5,0,10.3,0,0,44041,,"hold aim 10 ps ahead of the ECO, ECO may remove buffers, skew buffer BUFx12f SLVT (496.1 ps to the latest flop); sign-off slack check -7.7 ps at bd_req_data[140] and hold +9.8 ps; make port-budgets failed on six groups against the derived budgets"
 g4800-5,2026-12-21,bba74ff,dte_bank_group,final,0.8,0,6.3,0,0,32880,5152.3,partition on the revised budgets with a 12 ps hold aim; sign-off slack check setup +12.3 ps and hold +7.8 ps; 2838 SLVT cells (9.55%)
-g4800-5,2026-12-21,bba74ff,dte_top,final,31.2,0,10.2,0,0,34089,,no extra ECO input hold margin, ECO setup aim 35 ps; sign-off slack check setup +9.0 ps and hold +9.9 ps; make port-budgets passed (every group within its revised budget by at least 81.8 ps); 6571 SLVT cells (19.28%); insertion 256.4 to 278.8 ps to the partition pins and 484.6 ps to the top's flops
+g4800-5,2026-12-21,bba74ff,dte_top,final,31.2,0,10.2,0,0,34089,,"no extra ECO input hold margin, ECO setup aim 35 ps; sign-off slack check setup +9.0 ps and hold +9.9 ps; make port-budgets passed (every group within its revised budget by at least 81.8 ps); 6571 SLVT cells (19.28%); insertion 256.4 to 278.8 ps to the partition pins and 484.6 ps to the top's flops"
 rebuild-1100-2,2026-12-21,bba74ff,both,final,,,,,,,,clean clone of bba74ff built with make all (grade 1100): both final DEF files equal to release 1.0's by SHA-256; make port-budgets (1.0's three listed overruns at their closing-2 figures) and make check-floorplan passed on them
 g4800-signoff-1,2026-12-21,bba74ff,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453,5152.3,full sign-off of layout g4800-5 with --record (make GRADE=4800 signoff-grade in the working build): 28 checks passed and gatesim failed on run registers from random start seed 2 (fails on the RTL as well; pending row added after this run); IR 0.349% VDD and 0.387% VSS; power 66.78 mW; mutants 29 of 30 and 20 of 20; DRC 48 windows
-g4800-signoff-1,2026-12-21,bba74ff,dte_top_4800,sign-off,9.0,0,9.9,0,0,22105,5445.3,full sign-off of layout g4800-5 with --record: 28 checks passed; gatesim failed the same way and levels failed on the partition's FAIL; IR 2.039% VDD and 1.724% VSS (flow estimate 1.99% and 1.64%); power 562.41 mW; mutants 28 of 30 and 20 of 20; DRC pass on 476 windows; own checks of the grade passed on the same build (flat SS +45.4/+13.2 ps, FF hold +8.5 ps; insertion 484.8 ps, skew 85.9 ps SS)
+g4800-signoff-1,2026-12-21,bba74ff,dte_top_4800,sign-off,9.0,0,9.9,0,0,22105,5445.3,"full sign-off of layout g4800-5 with --record: 28 checks passed; gatesim failed the same way and levels failed on the partition's FAIL; IR 2.039% VDD and 1.724% VSS (flow estimate 1.99% and 1.64%); power 562.41 mW; mutants 28 of 30 and 20 of 20; DRC pass on 476 windows; own checks of the grade passed on the same build (flat SS +45.4/+13.2 ps, FF hold +8.5 ps; insertion 484.8 ps, skew 85.9 ps SS)"
 g4800-signoff-2,2026-12-21,179ba02,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453,5152.3,full sign-off again on the same layout without --record and with the pending row: SIGNOFF OPEN with 29 checks passed and gatesim open; the record check found all 19 figures equal to g4800-signoff-1
-drc-draws-1100,2026-12-21,86bbfa1,dte_top,drc,,,,,0,,,sign-off drc of the released 1.0 top (rebuild with equal DEF) with --seed 2 3 4 5 and --only drc, 3 jobs each: 476 windows a draw, no judged marker in any, 1071 distinct windows of 2380 in the four draws
+drc-draws-1100,2026-12-21,86bbfa1,dte_top,drc,,,,,0,,,"sign-off drc of the released 1.0 top (rebuild with equal DEF) with --seed 2 3 4 5 and --only drc, 3 jobs each: 476 windows a draw, no judged marker in any, 1071 distinct windows of 2380 in the four draws"
+g4800-signoff-2,2026-12-21,179ba02,dte_top_4800,sign-off,,,,,,,,full sign-off of the top on layout g4800-5 without --record after the partition's SIGNOFF OPEN: the machine was shut down before the run ended; no verdict
+release-1.1,2026-12-21,d0b6cd1,dte_bank_group,sign-off,41.7,0,15.1,0,0,19453,5292.1,make signoff SIGNOFF_JOBS=6 from a clean checkout with the locked limits beside it and no --record (101 minutes for both grades): SIGNOFF PASS with 29 checks passed (lock and record included); final DEF equal to release 1.0's
+release-1.1,2026-12-21,d0b6cd1,dte_top,sign-off,13.3,0,18.5,0,0,22105,5692.3,same run: SIGNOFF PASS with 30 checks passed; record check equal to closing-2's figures; final DEF equal to release 1.0's; own checks of grade 1100 passed (flat SS +37.0 ps and FF hold +15.5 ps; insertion 513.2 ps and skew 83.4 ps at SS)
+release-1.1,2026-12-21,d0b6cd1,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453,5152.3,same run: SIGNOFF OPEN with 29 checks passed and gatesim open on run registers from random start seed 2 (pending row); record check equal to g4800-signoff-1's figures
+release-1.1,2026-12-21,d0b6cd1,dte_top_4800,sign-off,9.0,0,9.9,0,0,22105,5445.3,same run: SIGNOFF OPEN with 29 checks passed; gatesim open the same way and levels on the partition's OPEN; record check equal; own checks of grade 4800 passed (flat SS +45.4 ps and FF hold +8.5 ps; insertion 484.8 ps and skew 85.9 ps at SS); DFI pin table equal to 1.0's; picture equal to g4800-5's
+registers-diag-1,2026-12-21,d0b6cd1,dte_bank_group_4800,bench,,,,,,,,diagnostic copies of the RTL bench outside the project at 833 ps from random start seed 2: reset T_REFI 9360 nCK fails the same way at cycle 4708; print statements show the run's register sweep writing REF_POSTPONE 0 at 833 ps (7 at 909 ps) before the model's first refresh step

@@ -8,7 +8,9 @@ CAS latency from 64 SRAMs, checks the controller's timing and logs what it
 breaks. A tester host loads and unloads the emulated pages through a 160-bit
 backdoor and programs the block through a register port. It is built in ASAP7
 at 1.1 GHz (909 ps) as one top level, `dte_top`, with a central spine and eight
-copies of one hardened bank-group partition, `dte_bank_group`.
+copies of one hardened bank-group partition, `dte_bank_group`. A second speed
+grade, DDR5-4800, lays out the same RTL at 1.2 GHz (833 ps) with the same
+cycle counts, outlines and pins (`make GRADE=4800`).
 
 ![Top level after routing](doc/images/dte_top_routed.png)
 
@@ -16,48 +18,53 @@ The picture shows `dte_top` after routing (run closing-2, drawn by `make
 picture-top` without the power grid): the eight partitions in two rows, the
 spine between them, the DFI pins on the west edge and the register, backdoor
 and test pins on the north edge, whose wires cross the upper partitions on M7.
+The DDR5-4800 top's picture, `doc/images/dte_top_4800_routed.png`, drawn by
+`make GRADE=4800 picture-top` from layout g4800-5, is byte for byte the one
+drawn again from run release-1.1's build.
 
-This is release 1.0. Both levels are signed off: one `make signoff` from a
-clean checkout of commit ea5d0f5 (run closing-2) gave SIGNOFF PASS for the
-partition and for the top, and the project's own checks passed on the same
-build. The release section below names what backs each figure.
-
-A second speed grade, DDR5-4800, runs the same block at 1.2 GHz (833 ps) with
-the same RTL, cycle counts, outlines and pins (`make GRADE=4800`). Its layouts
-have passed sign-off's timing and every other check at both levels apart from
-one gate-level testbench run; release 1.1 is not declared yet. The section
-DDR5-4800 grade gives its figures and what is open.
+This is release 1.1. One `make signoff` from a clean checkout of commit
+d0b6cd1 with an empty `build/` (run release-1.1) gave SIGNOFF PASS for the
+1,100 MHz partition and top, and SIGNOFF OPEN for the DDR5-4800 partition and
+top: every check of the grade passed apart from one gate-level testbench run,
+which fails on the RTL as well and stands in `signoff/pending`. The DDR5-4800
+grade is therefore not signed off. The project's own checks passed for both
+grades in the same run. The release section below names what backs each
+figure and what is open.
 
 ## Targets and results
 
-Every figure below comes from run closing-2: one `make signoff
-SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit
-ea5d0f5 with an empty `build/`, which rebuilt both levels from the RTL to GDS
-and signed off the partition and then the top, with `make measures`, `make
-views-check` and `make port-budgets` on the same build and `make
-launch-to-beat` on the same commit. "Sign-off" figures are the `signoff` command's, "flow"
-figures the flow's own reports, and "own" figures the project's own checks.
-Excerpts are in `runs/closing_2.rst`. Figures on the SRAM paths rest on the
-SRAMs' typical-only Liberty with a 10% derate and are estimates.
+Every figure below comes from run release-1.1: one `make signoff
+SIGNOFF_JOBS=6` from a clean checkout of commit d0b6cd1 with an empty
+`build/` and the locked limits beside it, in 101 minutes. It rebuilt both
+grades from the RTL to GDS and hand-off views, signed off each grade's
+partition and then its top, with the top's IR estimate between them, and ran
+each grade's own checks on the same build; the two grades ran side by side.
+Its record check found every level's figures equal to `runs/signoff.csv`,
+where the 1,100 MHz figures come from run closing-2 and the DDR5-4800 figures
+from run g4800-signoff-1. "Sign-off" figures are the `signoff` command's,
+"flow" figures the flow's own reports, and "own" figures the project's own
+checks. Excerpts are in `runs/release_1_1.rst`. Figures on the SRAM paths
+rest on the SRAMs' typical-only Liberty with a 10% derate and are estimates.
 
-| Target | Specification | Partition `dte_bank_group` | Top `dte_top` |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +41.7 ps (sign-off, at the `viol_code[2]` budget) | +13.3 ps (sign-off, host backdoor input `bd_req_data[99]`); +37.0 ps flat across both levels (own) |
-| Hold at SS and FF | slack >= 0 | +15.1 ps at FF (sign-off) | +18.5 ps at FF (sign-off); +15.5 ps at FF flat (own) |
-| Shift mode | slack >= 0 | setup +7.2 ns, hold +15.1 ps (sign-off) | setup +451.5 ps, hold +18.5 ps (sign-off); +437.2 ps and +15.5 ps flat (own) |
-| Throughput | one 640-bit burst every 4 cycles, read or write | | 4.00 cycles a burst for reads, writes and mixed traffic (sign-off bench figures) |
-| Launch to first beat | at most 9 cycles, equal for all 32 banks | 7 cycles in every bank (`make launch-to-beat`) | |
-| Read data at exactly CL, at CL 32, under full backdoor load | every bank | all 32 banks (testbench run `cl_backdoor`) | |
-| Clock insertion, block pin to every flop and SRAM | at most 590 ps (plan: 530 ps, 300 ps of it to the partition pins) | 148.5 to 211.1 ps inside (flow) | 513.2 ps at SS to the worst flop and 480.9 to 493.5 ps into the eight placements, flat (own); 282.7 to 294.4 ps to the partition clock pins (flow) |
-| Core skew | at most 100 ps | | 83.4 ps at SS, 44.3 ps at FF, flat across both levels (own) |
-| Outline | partition aspect 1.2 to 1.6 at 54%; top 1.8 to 2.2; die area within the locked goals | 164.2 x 134.5 um (22,080 um2), aspect 1.221 | 699.5 x 330.5 um (231,158 um2), aspect 2.117 |
-| Routing layers | partition M1 to M6; top M1 to M7, power M8 and M9 | signals M2 to M6, power pins M5 and M6 | signals M2 to M7, power M8 and M9 |
-| Static IR drop | 3% a rail: 0.5% partition, 2.5% top | 0.355% VDD, 0.326% VSS (sign-off) | 1.861% VDD, 1.573% VSS (sign-off); 1.74% and 1.50% (flow estimate) |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (sign-off) | pass (sign-off) |
-| Power | | 61.0 mW (sign-off) | 513.9 mW (sign-off) |
-| SLVT share | at most 28% of cells | 2.67% (824 of 30,840 cells) | 0% of the top's 36,655 cells; 2.33% of the whole design (own) |
-| Cells after synthesis | about 20,000 partition, 16,000 top, 176,000 in all | 19,453 | 22,105 (the top's own logic) |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) |
+| Target | Specification | 1,100 MHz partition `dte_bank_group` | 1,100 MHz top `dte_top` | DDR5-4800 partition `dte_bank_group_4800` | DDR5-4800 top `dte_top_4800` |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF OPEN: 29 checks passed, `gatesim` open on run `registers` from random start seed 2 | SIGNOFF OPEN: 29 checks passed, `gatesim` open the same way and `levels` on the partition's OPEN |
+| Core clock, setup at SS with 5% OCV | 909 ps and 833 ps, slack >= 0 | +41.7 ps (sign-off, at the `viol_code[2]` budget) | +13.3 ps (sign-off, `bd_req_data[99]`); +37.0 ps flat across both levels (own) | +12.3 ps (sign-off, at the `bd_rsp_data[127]` budget) | +9.0 ps (sign-off, backdoor inputs); +45.4 ps flat (own) |
+| Hold at SS and FF | slack >= 0 | +15.1 ps at FF (sign-off) | +18.5 ps at FF (sign-off); +15.5 ps flat (own) | +7.8 ps at FF (sign-off) | +9.9 ps at FF (sign-off); +8.5 ps flat (own) |
+| Shift mode | slack >= 0 | setup +7.24 ns, hold +15.1 ps (sign-off) | setup +451.5 ps, hold +18.5 ps (sign-off) | setup +7.26 ns, hold +7.8 ps (sign-off) | setup +380.1 ps, hold +9.9 ps (sign-off) |
+| Throughput | one 640-bit burst every 4 cycles, read or write | 4.00 cycles a burst (sign-off bench figures) | 4.00 cycles a burst for reads, writes and mixed traffic (sign-off bench figures) | 4.00 cycles a burst (sign-off bench figures) | 4.00 cycles a burst for reads, writes and mixed traffic (sign-off bench figures) |
+| Launch to first beat | at most 9 cycles, equal for all 32 banks | 7 cycles in every bank (own) | | 7 cycles in every bank at 833 ps (own) | |
+| Clock insertion, block pin to every flop and SRAM | at most 590 ps (plan: 530 ps, 300 ps of it to the partition pins) | 148.5 to 211.1 ps inside (flow) | 513.2 ps at SS to the worst flop, flat (own); 282.7 to 294.4 ps to the partition clock pins (flow) | flops 145.4 to 198.1 ps, SRAMs 135.1 to 179.6 ps inside (flow) | 484.8 ps at SS to the worst flop, flat (own); 256.4 to 278.8 ps to the partition pins (flow) |
+| Core skew | at most 100 ps | | 83.4 ps at SS, 44.3 ps at FF, flat (own) | | 85.9 ps at SS, 39.0 ps at FF, flat (own) |
+| Outline and pins | partition aspect 1.2 to 1.6 at 54%; top 1.8 to 2.2; the grade keeps 1.0's die, pins and pin order | 164.214 x 134.460 um, aspect 1.221 | 699.462 x 330.480 um, aspect 2.117 | 1.0's outline; pins and pin order equal to 1.0's (sign-off `frozen`) | 1.0's outline; pins and pin order equal to 1.0's (sign-off `frozen`); DFI pin table equal to 1.0's |
+| Routing layers | partition M1 to M6; top M1 to M7, power M8 and M9 | signals M2 to M6, power pins M5 and M6 | signals M2 to M7, power M8 and M9 | as 1.0 | as 1.0 |
+| Static IR drop | 0.5% partition, 2.5% top, a rail | 0.355% VDD, 0.326% VSS (sign-off) | 1.861% VDD, 1.573% VSS (sign-off) | 0.349% VDD, 0.387% VSS (sign-off) | 2.039% VDD, 1.724% VSS (sign-off); 1.99% and 1.64% (flow estimate) |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (sign-off) | pass (sign-off) | pass (sign-off) | pass (sign-off) |
+| Power | | 61.0 mW (sign-off) | 513.9 mW (sign-off) | 66.8 mW (sign-off) | 562.4 mW (sign-off) |
+| SLVT share | at most 28% of cells | 2.67% (824 of 30,840 cells) | 0% of 36,655 cells; 2.33% of the whole design (own) | 9.55% (2,838 of 29,717 cells) | 19.28% of 34,089 cells; 10.77% of the whole design (own) |
+| Cells after synthesis | about 20,000 partition, 16,000 top, 176,000 in all | 19,453 | 22,105 (the top's own logic) | release 1.0's netlist | release 1.0's netlist |
+| Port budgets | both sides held to the partition's budgets | within every budget (sign-off) | need within every group's budget apart from three listed overruns (own) | within every budget, by at least 10.9 ps (own) | every group's need within its budget, by at least 81.8 ps (own) |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) |
 
 Eight partitions and the top come to 177,729 cells after synthesis. The top
 is 38% over its planned 16,000 cells; the timing checker, the backdoor, the
@@ -69,42 +76,71 @@ of partitions take most of it, and no function was cut to reach a count.
 The statement of work accepts the block when sign-off passes at both levels
 and the insertion cap holds in all eight placements, and asks for the
 testbench runs below. The testbench runs are those of sign-off's bench check
-in run closing-2, on the RTL and on the netlists (`run.test=NAME.log` in the
-check's folder); the interface specification, section Testbench, gives each
-run's pass condition.
+in run release-1.1 on the 1,100 MHz top, on the RTL and on the netlists
+(`run.test=NAME.log` in the check's folder); the interface specification,
+section Testbench, gives each run's pass condition. The same runs passed at
+833 ps on the DDR5-4800 top, apart from the gate-level run `registers` from
+one random start.
 
-| Acceptance item | Shown by | Result in run closing-2 |
+| Acceptance item | Shown by | Result in run release-1.1 |
 |---|---|---|
-| Sign-off at both levels | `make signoff` | SIGNOFF PASS for `dte_bank_group` and `dte_top` |
-| Every bank of all eight partitions returns read data at exactly CL, at the minimum CL 32, under full backdoor load | testbench run `cl_backdoor` | 192 read bursts of all 32 banks, every beat checked at exactly CL 32; `bd_req_valid` high in 944 of 944 cycles of the reads |
-| Launch to first beat at most 9 cycles, equal for all 32 banks | testbench run `launch`, `make launch-to-beat` | 7 cycles in every bank |
-| One 640-bit burst every 4 cycles for reads, writes and mixed legal bank sequences | testbench run `throughput` (and `workload`) | 4.00 cycles a burst for reads, writes and mixed traffic, 256 bursts each |
-| Each reset alone in mid-traffic, with an access in the first cycle after it ends | testbench run `resets` | core reset: the MRR at edge E+6 answered, the one at E+5 ignored; register-port reset: a write made in the first `reg_clk` cycle after it, acknowledged and read back |
-| Insertion cap in all eight placements | `make clock-insertion` (own) | 480.9 to 493.5 ps at SS into the eight placements and 513.2 ps at the worst flop, under the 590 ps cap |
-| Four-state reset check and scan shift on the released netlists | `make measures` (own) | no control output unknown after reset on the RTL, the synthesized and the final netlists; all ten scan chains shift |
+| Sign-off at both levels | `make signoff` | SIGNOFF PASS for `dte_bank_group` and `dte_top`; SIGNOFF OPEN for the DDR5-4800 grade's two levels |
+| Every bank of all eight partitions returns read data at exactly CL, at the minimum CL 32, under full backdoor load | testbench run `cl_backdoor` | 192 read bursts of all 32 banks, every beat checked at exactly CL 32; `bd_req_valid` high in 944 of 944 cycles of the reads (both grades) |
+| Launch to first beat at most 9 cycles, equal for all 32 banks | testbench run `launch`, `make launch-to-beat` | 7 cycles in every bank at 909 ps and at 833 ps |
+| One 640-bit burst every 4 cycles for reads, writes and mixed legal bank sequences | testbench run `throughput` (and `workload`) | 4.00 cycles a burst for reads, writes and mixed traffic, 256 bursts each (both grades) |
+| Each reset alone in mid-traffic, with an access in the first cycle after it ends | testbench run `resets` | core reset: the MRR at edge E+6 answered, the one at E+5 ignored; register-port reset: a write made in the first `reg_clk` cycle after it, acknowledged and read back (both grades) |
+| Insertion cap in all eight placements | `make clock-insertion` (own) | 480.9 to 493.5 ps at SS into the eight placements and 513.2 ps at the worst flop at 1,100 MHz; 440.3 to 463.3 ps and 484.8 ps for DDR5-4800; under the 590 ps cap |
+| Four-state reset check and scan shift on the released netlists | `make measures` (own) | no control output unknown after reset on the RTL, the synthesized and the final netlists; all ten scan chains shift (both grades) |
 
-## Release 1.0
+## Release 1.1
 
-- Release: Sweetgrass-DTE 1.0, the commit that carries this section. Its
+- Release: Sweetgrass-DTE 1.1, the commit that carries this section. Its
   build inputs (RTL, constraints, flow and sign-off configuration) are those
-  of commit ea5d0f5, which run closing-2 built and signed off from a clean
-  checkout; later commits add only records and documents.
-- Signed off: `dte_bank_group` (SIGNOFF PASS, 27 checks) and
-  `dte_top` (SIGNOFF PASS, 28 checks). The lock check was not
-  applicable in the clean clone, which holds no locked limits beside it; the
-  limits in `signoff/` are copies of the locked ones and `signoff lock`
-  passes in this repository.
-- `signoff/pending` is empty.
-- Runs behind the figures: closing-2 for every figure of the tables above
-  (`runs/closing_2.rst`, `runs/signoff.csv`), the views read check
-  (`runs/views_check.rst`), flat timing against each level's sign-off and
-  the port budgets (`runs/flat_timing.rst`), the port budgets
-  (`runs/port_budgets.rst`), mutants (`runs/mutants.rst`, run tbh on the
-  release's testbench) and the clock tree's root buffer
-  (`runs/clock_tree_root.rst`). `runs/runs.csv` lists every run.
-- Hand-off: `make views` writes each level's GDS, LEF, Liberty and SPEF per
-  corner, netlist and SDC per mode and corner; `doc/integration.rst` is the
-  integration guide.
+  of commit d0b6cd1, which run release-1.1 built and signed off from a clean
+  checkout; later commits add only records, documents and the reason text
+  of the two rows in `signoff/pending`, reworded with the cause found after
+  the run (the rows' patterns unchanged).
+- Signed off: the 1,100 MHz grade, `dte_bank_group` (SIGNOFF PASS, 29
+  checks) and `dte_top` (SIGNOFF PASS, 30 checks), with the lock check
+  passing against the locked limits beside the clone. Release 1.0's layouts
+  are unchanged: both final DEF files equal release 1.0's by SHA-256.
+- Not signed off: the DDR5-4800 grade. `dte_bank_group_4800` and
+  `dte_top_4800` read SIGNOFF OPEN. Every timing, layout, IR, power, DRC,
+  LVS, bench, coverage, mutant, frozen-pin, lock and record check passed;
+  the one open item is the gate-level run `registers` from random start
+  seed 2 on the synthesized and final netlists, and the top's `levels` check
+  is open only on the partition's OPEN.
+- The open item's cause: the run fails the same way on the RTL at 833 ps,
+  so no layout, constraint or setting of the grade reaches it. Its
+  write-and-read-back sweep writes a random value into each register, and
+  from this start the value written to `REF_POSTPONE` at 833 ps is 0 (at
+  909 ps the same start writes 7, since the bench draws its random values in
+  another order). The reference model's first refresh step after reset then
+  finds the debt at that limit (cycle 4,318) and flags it as a fault of the
+  bench's stimulus, not as a difference in the DUT's outputs. A diagnostic
+  copy of the bench and model with print statements, outside the project,
+  showed these values; a diagnostic build with a reset `T_REFI` of 9,360 nCK
+  in place of 8,580 moved the failure to cycle 4,708 and did not mend it. The
+  RTL, testbench and model are release 1.0's and stay unchanged for the
+  grade, so the row stands in `signoff/pending` for both grade levels, and
+  the testbench weakness is listed: the sweep can write a postponement limit
+  of 0 while refresh runs uncalibrated. Every other start of the run (all
+  ones, seeds 1 and 3) passes at 833 ps, and the same start passes at 909 ps.
+- Runs behind the figures: release-1.1 (`runs/release_1_1.rst`), with the
+  recorded figures of closing-2 (`runs/closing_2.rst`) and g4800-signoff-1
+  (`runs/grade_4800.rst`) in `runs/signoff.csv`; the grade's closure
+  (`runs/grade_4800.rst`), port budgets (`runs/port_budgets.rst`), DRC draws
+  (`runs/drc_draws.rst`), views read check (`runs/views_check.rst`), flat
+  timing (`runs/flat_timing.rst`) and mutants (`runs/mutants.rst`).
+  `runs/runs.csv` lists every run.
+- Hand-off: `make views` (and `make GRADE=4800 views`) writes each level's
+  GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode and corner;
+  `doc/integration.rst` is the integration guide. The DDR5-4800 top's DFI pin
+  table, from `scripts/dfi_pins.py` on its final DEF, equals 1.0's.
+
+Release 1.0 (run closing-2, commit ea5d0f5) signed off both 1,100 MHz levels;
+its figures are those of the 1,100 MHz columns above, which run release-1.1
+gave again.
 
 ## DDR5-4800 grade
 
@@ -113,55 +149,16 @@ with its own constraints, settings and partition port budgets (`make
 GRADE=4800`, build folders `build/dte_bank_group_4800` and
 `build/dte_top_4800`). The design specification, section Speed grade
 DDR5-4800, derives its budgets, and `runs/grade_4800.rst` records the five
-layouts that closed it, with the worst paths before and after each change.
-
-The figures below come from run g4800-signoff-1: the full sign-off of both
-levels with `--record` (`make GRADE=4800 signoff-grade`, 6 jobs) on layout
-g4800-5 of commit bba74ff, with the grade's own checks on the same build. It
-ran in a working build, not from a clean checkout, so it is no release run.
-
-| Target | Specification | Partition `dte_bank_group_4800` | Top `dte_top_4800` |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | +12.3 ps (sign-off, at the `bd_rsp_data[127]` budget) | +9.0 ps (sign-off, backdoor inputs); +45.4 ps flat across both levels (own) |
-| Hold at SS and FF | slack >= 0 | +7.8 ps at FF (sign-off) | +9.9 ps at FF (sign-off); +8.5 ps at FF flat (own) |
-| Shift mode | slack >= 0 | setup +7.26 ns, hold +7.8 ps (sign-off) | setup +380.1 ps, hold +9.9 ps (sign-off); +375.9 ps and +10.2 ps flat (own) |
-| Throughput | one 640-bit burst every 4 cycles | 4.00 cycles a burst (sign-off bench figures) | 4.00 cycles a burst (sign-off bench figures) |
-| Launch to first beat | at most 9 cycles, equal for all 32 banks | 7 cycles in every bank at 833 ps (`make GRADE=4800 launch-to-beat-grade`) | |
-| Clock insertion | at most 590 ps (plan 530 ps, 300 ps of it to the partition pins) | flops 145.4 to 198.1 ps and SRAMs 135.1 to 179.6 ps inside at SS (flow) | 484.8 ps at SS to the worst flop and 440.3 to 463.3 ps into the eight placements, flat (own); 256.4 to 278.8 ps to the partition pins (flow) |
-| Core skew | at most 100 ps | | 85.9 ps at SS, 39.0 ps at FF, 52.1 ps at TT (own) |
-| Outline and pins | release 1.0's die, pins and pin order | 164.214 x 134.460 um; pins and pin order equal to 1.0's (sign-off `frozen`) | 699.462 x 330.480 um; pins and pin order equal to 1.0's (sign-off `frozen`) |
-| Partition utilization | 54% within two points | 54.3% at the floorplan, 55.6% placed (`make GRADE=4800 check-floorplan`) | |
-| Static IR drop | 0.5% partition, 2.5% top | 0.349% VDD, 0.387% VSS (sign-off) | 2.039% VDD, 1.724% VSS (sign-off); 1.99% and 1.64% (flow estimate at the partition's 66.8 mW) |
-| Power | | 66.8 mW (sign-off) | 562.4 mW (sign-off) |
-| SLVT share | at most 28% of cells | 9.55% (2,838 of 29,717 cells) | 19.28% of the top's 34,089 cells; 10.77% of the whole design (own) |
-| Cells | partition at most 40,000 in the grade's limits | 19,453 after synthesis (release 1.0's netlist), 29,717 placed with buffers | 22,105 after synthesis |
-| Port budgets | both sides held to the partition's budgets | every group within its budget, by at least 10.9 ps (`bd_rsp_*`, own) | every group's need within its budget, by at least 81.8 ps (`bd_req_*`, `make GRADE=4800 port-budgets`) |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in this run: 28 checks passed, `gatesim` failed on run `registers` from random start seed 2; SIGNOFF OPEN in run g4800-signoff-2 with the pending row (29 passed, the record check equal to this run's figures) | SIGNOFF FAIL in this run: 28 checks passed, `gatesim` failed the same way and `levels` on the partition's FAIL |
-
-The grade's own checks of `make signoff` all passed on the same layouts:
-scan shift of both levels, the reset X checks on the RTL, synthesized and
-final netlists, flat timing at SS, FF and TT in both modes, clock insertion,
-SLVT share, the floorplan check, launch to first beat at 833 ps, the port
-budgets and the views read check.
+layouts that closed it, with the worst paths before and after each change:
+SLVT opened to timing repair at both levels, a larger setup aim in the
+partition, a setup step in the top's ECO, useful skew on the backdoor
+response registers, and the partition's budgets revised once from the
+grade's flat timing.
 
 Open for the grade:
 
-- The testbench's gate-level run `registers` from random start seed 2 fails
-  at both levels at 833 ps, and fails the same way on the RTL: the run keeps
-  the reset refresh interval, and its register-port accesses on the 4 ns
-  `reg_clk` take more core cycles at 833 ps, so the reference model's
-  refresh debt reaches its postponement limit. The same start passes at
-  909 ps and every other start passes at 833 ps. The testbench and model are
-  release 1.0's and are not changed for the grade, so the row stands in
-  `signoff/pending`, and with it a level can read SIGNOFF OPEN at best, not
-  PASS.
-- Release 1.1 needs one `make signoff` from a clean checkout that gives
-  every level's recorded figures again. It has not run.
-- Four further DRC draws of the grade's top have not run. On release 1.0's
-  top, four further draws (seeds 2 to 5, 476 windows each, 1,071 distinct
-  windows of 2,380 together) found no marker, so 1.0 needs no fix release
-  (`runs/drc_draws.rst`).
+- The gate-level run `registers` from random start seed 2 (see the release
+  section); with it, each grade level reads SIGNOFF OPEN at best, not PASS.
 
 ## Using the repository
 
@@ -211,15 +208,27 @@ with room (about 15 GB); a link to a cache folder works.
 
 ## Closed and open
 
-Closed in this release: sign-off of both levels from a clean checkout; the
-clock insertion shares of the plan (282.7 to 294.4 ps to the partition pins and 513.0 ps to the spine's flops in the flow); hand-off views by one
-make target that read in a fresh timer without the sign-off installation; the
-DFI pin order by byte lane; the reference model's holding register of the
+Closed in release 1.1: the DDR5-4800 grade at 833 ps, closed in
+implementation on release 1.0's RTL, with every sign-off check of both its
+levels passing apart from one gate-level testbench run; its own constraints,
+settings, port budgets and build folders; `make signoff` running both grades
+and their own checks from a clean checkout, and failing when any fails; four
+further DRC draws of the 1.0 top with no judged marker.
+
+Closed in release 1.0: sign-off of both levels from a clean checkout; the
+clock insertion shares of the plan (282.7 to 294.4 ps to the partition pins
+and 513.0 ps to the spine's flops in the flow); hand-off views by one make
+target that read in a fresh timer without the sign-off installation; the DFI
+pin order by byte lane; the reference model's holding register of the
 violation log (run `log_hold` passes and is in the bench's list); the
 acceptance runs for throughput by stream kind and for each reset alone.
 
 Open, and known weaknesses:
 
+- The DDR5-4800 grade is not signed off: the gate-level run `registers`
+  from random start seed 2 fails at 833 ps at both levels and on the RTL,
+  because the run can write a `REF_POSTPONE` limit of 0 (release section).
+  The testbench and model are locked for the grade.
 - The partition's port budgets were revised a second time from flat timing
   of run closing-1. On the released layouts three groups need more than their
   budget: `scan_out*` by 46.9 ps, `scan_in*` by 15.7 ps and `cfg_rdata` by
