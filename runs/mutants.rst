@@ -238,3 +238,14 @@ Sign-off's bench check measured 38.9 s for the 12 runs at the partition and
 37.9 s at the top (``rtl_simulation_s``), and ``make bench`` 36.4 s, while the
 two sign-off runs shared the machine. The same checks on commit 54121de, with
 three builds at once, measured 54 s and 48 s.
+
+DDR5-4800 grade
+---------------
+
+In run release-1.1 the mutants check of both grade levels, with the bench at
+833 ps on the grade's netlists, caught 29 of 30 and 20 of 20 at the
+partition and 28 of 30 and 20 of 20 at the top, and left the same survivors
+as the 1,100 MHz levels of the same run: 28 at the partition (bit 3 of the
+read FIFO's count) and 6 and 17 at the top (the FIFO's full flag and
+``long_first``'s reset value), for the reasons above. The grade shows no
+further test gap.
