@@ -263,3 +263,12 @@ hold +13.2 ps, FF hold +8.5 ps, shift SS setup +375.9 ps), clock insertion
 52.1 ps at TT), SLVT share (10.77% of the design), the floorplan check,
 launch to first beat at 833 ps (7 cycles in all 32 banks), the port budgets
 and the views read check.
+
+Release run (release-1.1)
+-------------------------
+
+``make signoff`` from a clean checkout of commit d0b6cd1 laid out the grade
+again from release 1.0's netlists and gave both grade levels SIGNOFF OPEN
+with the same figures as g4800-signoff-1 (every record check equal), the
+same single open item, and the grade's own checks passing. Its record is
+``runs/release_1_1.rst``.
