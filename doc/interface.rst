@@ -725,7 +725,16 @@ with ``make bench``, and in the simulator with ``make bench-sim``.
      - reads of all 32 banks at CL 32 with error injection, while
        ``bd_req_valid`` is high in every cycle
    * - ``registers``
-     - the register map, mode registers, and test mode
+     - the register map, mode registers, and test mode. ``T_REFI`` and
+       ``REF_POSTPONE`` are written and read back first, behind a refresh
+       hold-off: the first write sets ``T_REFI`` to its largest value while
+       the refresh count is still below the reset ``T_REFI``, and both are
+       restored before the count can reach any ``T_REFI`` written in the
+       run. The run does not measure the phase of the refresh count, so it
+       can't predict a ``REF_LATE``; it ends with a bench error when the
+       writes took long enough for a refresh step to fall while
+       ``REF_POSTPONE`` held a written value. ``refresh`` measures the phase
+       and checks ``REF_LATE``
    * - ``timing``, ``refresh``
      - every timing rule of the partitions and the top, refresh and RFM
    * - ``writes``, ``windows``
