@@ -19,7 +19,7 @@ include scripts/measure.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci designs synth-bg synth-top early-bg early-bg-placed early-top lock signoff-function \
-        signoff-function-bg signoff-function-top signoff views FORCE
+        signoff-function-bg signoff-function-top signoff views bench-starts FORCE
 
 # Sources, package first
 PACKAGE := rtl/common/dte_pkg.sv
@@ -126,6 +126,16 @@ early-top: $(EARLY_TOP)
 # The partition's constraints and taps on the layout that CI places
 early-bg-placed: place-bg
 	signoff run signoff/dte_bank_group.toml --early $(BG_OUT_DIR)/3_place.def --out $(BUILD)/signoff_early_dte_bank_group
+
+# Every testbench run on the RTL in Verilator from further random starts, at
+# the core periods of both grades, side by side; sign-off's own starts are all
+# ones and seeds 1 to 3
+BENCH_STARTS ?= 4 5 6 7 8 9 10 11 12 13
+BENCH_START_PERIODS ?= 0.909 0.833
+BENCH_START_JOBS ?= 8
+bench-starts: bench
+	bash scripts/bench_starts.sh $(BENCH_DIR)/verilator/obj/Vdte_tb $(BUILD)/bench_starts $(BENCH_START_JOBS) \
+	  "$(BENCH_RUNS)" "$(BENCH_START_PERIODS)" "$(BENCH_STARTS)"
 
 # Locked limits against their source
 lock:

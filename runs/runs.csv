@@ -50,3 +50,6 @@ release-1.1,2026-12-21,d0b6cd1,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453
 release-1.1,2026-12-21,d0b6cd1,dte_top_4800,sign-off,9.0,0,9.9,0,0,22105,5445.3,same run: SIGNOFF OPEN with 29 checks passed; gatesim open the same way and levels on the partition's OPEN; record check equal; own checks of grade 4800 passed (flat SS +45.4 ps and FF hold +8.5 ps; insertion 484.8 ps and skew 85.9 ps at SS); DFI pin table equal to 1.0's; picture equal to g4800-5's
 registers-diag-1,2026-12-21,d0b6cd1,dte_bank_group_4800,bench,,,,,,,,diagnostic copies of the RTL bench outside the project at 833 ps from random start seed 2: reset T_REFI 9360 nCK fails the same way at cycle 4708; print statements show the run's register sweep writing REF_POSTPONE 0 at 833 ps (7 at 909 ps) before the model's first refresh step
 drc-draws-4800,2026-12-21,d0b6cd1,dte_top_4800,drc,,,,,0,,,"sign-off drc of the DDR5-4800 top on the build of run release-1.1 with --seed 2 3 4 5 and --only drc, 3 jobs each, side by side: 476 windows a draw, no judged marker in any; 1210 distinct windows of 2380 with the release run's default draw"
+bench-starts-1,2026-12-21,c49f349,dte_top,bench,,,,,,,,"scripts/bench_starts.sh with the starts and periods of make bench-starts: the 12 testbench runs on the RTL in Verilator from random starts 4 to 13 at 909 and 833 ps, 12 side by side: 240 runs, 240 passed (runs/bench_starts.csv)"
+bench-starts-2,2026-12-21,c49f349,dte_top,bench,,,,,,,,"scripts/bench_starts.sh with sign-off's starts 1 to 3 and start 14 at 909 and 833 ps: 96 runs, 96 passed; start 2 at 833 ps (the failing run of release-1.1) passes; starts 3 and 14 at 833 ps write REF_POSTPONE 0 and pass"
+registers-diag-2,2026-12-21,c49f349,dte_top,bench,,,,,,,,"copy of the bench outside the project writing T_REFI 9000 in the refresh sweep: run registers from start 2 at 833 ps stops with the bench error of the refresh hold-off (cycle 2522)"
