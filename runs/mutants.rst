@@ -249,3 +249,58 @@ as the 1,100 MHz levels of the same run: 28 at the partition (bit 3 of the
 read FIFO's count) and 6 and 17 at the top (the FIFO's full flag and
 ``long_first``'s reset value), for the reasons above. The grade shows no
 further test gap.
+
+Testbench with the refresh hold-off
+-----------------------------------
+
+Run fn-1.2 (2026-12-21, commit c49f349) ran sign-off's lock, design, bench,
+coverage and mutants checks (``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 3``, each level with its own
+``--out``, the four side by side) on all four levels after run
+``registers`` gained its refresh hold-off. All five checks passed at every
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Lines
+     - Branches
+     - Mutants check time
+   * - ``dte_bank_group``
+     - 29 of 30 (1 proved equivalent)
+     - 20 of 20
+     - 389 of 392
+     - 158 of 160
+     - 585 s
+   * - ``dte_top``
+     - 28 of 30
+     - 20 of 20
+     - 1,204 of 1,215
+     - 484 of 494
+     - 868 s
+   * - ``dte_bank_group_4800``
+     - 29 of 30 (1 proved equivalent)
+     - 20 of 20
+     - 389 of 392
+     - 158 of 160
+     - 594 s
+   * - ``dte_top_4800``
+     - 28 of 30
+     - 20 of 20
+     - 1,204 of 1,215
+     - 484 of 494
+     - 865 s
+
+Each level's ``mutants.csv`` was compared row by row with run
+release-1.1's: the same 50 or 51 mutants with the same changes, and every
+verdict equal. No mutant that release 1.1 caught survives, and the
+survivors are the same three (28 at the partition levels, 6 and 17 at the
+top levels). Only the run that caught a mutant first differs for some rows
+(for example ``test=cases`` in place of ``test=resets``), since the runs go
+side by side. Each level's list of uncovered lines and branches equals run
+release-1.1's. The burst-interval figures, the bench figures that
+``runs/signoff.csv`` records, stayed at 4.00, so no level's recorded figures
+move and none was recorded again.

@@ -53,3 +53,4 @@ drc-draws-4800,2026-12-21,d0b6cd1,dte_top_4800,drc,,,,,0,,,"sign-off drc of the 
 bench-starts-1,2026-12-21,c49f349,dte_top,bench,,,,,,,,"scripts/bench_starts.sh with the starts and periods of make bench-starts: the 12 testbench runs on the RTL in Verilator from random starts 4 to 13 at 909 and 833 ps, 12 side by side: 240 runs, 240 passed (runs/bench_starts.csv)"
 bench-starts-2,2026-12-21,c49f349,dte_top,bench,,,,,,,,"scripts/bench_starts.sh with sign-off's starts 1 to 3 and start 14 at 909 and 833 ps: 96 runs, 96 passed; start 2 at 833 ps (the failing run of release-1.1) passes; starts 3 and 14 at 833 ps write REF_POSTPONE 0 and pass"
 registers-diag-2,2026-12-21,c49f349,dte_top,bench,,,,,,,,"copy of the bench outside the project writing T_REFI 9000 in the refresh sweep: run registers from start 2 at 833 ps stops with the bench error of the refresh hold-off (cycle 2522)"
+fn-1.2,2026-12-21,c49f349,all four levels,function,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 3 on dte_bank_group, dte_top and both DDR5-4800 levels side by side: all five checks passed at each; mutants 29 of 30 and 20 of 20 at the partitions, 28 of 30 and 20 of 20 at the tops, every verdict equal to release-1.1's; uncovered lines and branches equal to release-1.1's"
