@@ -170,10 +170,13 @@ ci:
 # Each grade's levels are built and signed off partition first, and the top's
 # IR estimate draws the partition's power from the partition's run, so it
 # comes between the two; the grade's own checks run beside them on the same
-# layouts. The 1,100 MHz grade's layouts come first, then the grades run side
-# by side, each in a make of its own with its log in build/, and every step of
-# each runs; the target fails if any does.
+# layouts. The 1,100 MHz grade's layouts come first, then the grades run one
+# after the other, each in a make of its own with its log in build/, and every
+# step of each runs; the target fails if any does. Two tops' sign-off side by
+# side ran the machine's 47 GB out of memory once, so SIGNOFF_SIDE_BY_SIDE=1,
+# which runs the grades at once, suits only a larger machine.
 SIGNOFF_GRADES ?= 1100 4800
+SIGNOFF_SIDE_BY_SIDE ?= 0
 
 signoff: designs synth-bg synth-top
 	@mkdir -p $(BUILD)
@@ -181,8 +184,12 @@ signoff: designs synth-bg synth-top
 	@status=0; pids=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "Sign-off of grade $$grade, log in $(BUILD)/signoff_grade_$$grade.log"; \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $(BUILD)/signoff_grade_$$grade.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $(BUILD)/signoff_grade_$$grade.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  else \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $(BUILD)/signoff_grade_$$grade.log 2>&1 || status=1; \
+	  fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(SIGNOFF_GRADES); do \
