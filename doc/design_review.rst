@@ -200,7 +200,7 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
        SLVT swaps (same footprint) and then sizing and buffering after
        placement.
      - the floorplan check (``make GRADE=4800 check-floorplan``) on the
-       grade's placed partition in runs g4800-signoff-1 and release-1.1 (54.3% at the
+       grade's placed partition in runs g4800-signoff-1, release-1.1 and release-1.2 (54.3% at the
        floorplan, 55.6% placed), and the cell area of both grades in the
        run record of the grade (5152.3 um2 against 5292.1 um2)
    * - DR-15
@@ -212,7 +212,7 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
      - Placement first. The ``bd_req_*`` capture registers are placed at the
        spine's north edge below the pin columns, with a written budget of
        port driver, M7 wire, input buffer, setup and derate within 306 ps.
-     - the top's sign-off setup on ``bd_req_*`` in runs g4800-signoff-1 and release-1.1
+     - the top's sign-off setup on ``bd_req_*`` in runs g4800-signoff-1, release-1.1 and release-1.2
        (+9.0 ps at ``bd_req_data[126]``), and the run record of the grade
        with the path before and after (layouts g4800-1 to g4800-5)
    * - DR-16
@@ -223,7 +223,7 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
      - None in the limits. ``cells`` is twice the estimate in both grades on
        purpose, because synthesis settings alone move the count by half.
        Growth is held by DR-14.
-     - the synthesized cell count of both grades in runs g4800-signoff-1 and release-1.1
+     - the synthesized cell count of both grades in runs g4800-signoff-1, release-1.1 and release-1.2
        (19,453 and 22,105 cells, release 1.0's netlists)
    * - DR-17
      - medium
@@ -234,7 +234,7 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
        both grade levels, beside the ``[frozen]`` table for pins and pin
        order.
      - the sign-off goals and ``frozen`` check of both 4800 levels in runs
-       g4800-signoff-1 and release-1.1, which passed
+       g4800-signoff-1, release-1.1 and release-1.2, which passed
 
 .. |workload| replace:: ``test=workload``
 .. |cl_backdoor| replace:: ``test=cl_backdoor``

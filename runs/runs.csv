@@ -54,3 +54,8 @@ bench-starts-1,2026-12-21,c49f349,dte_top,bench,,,,,,,,"scripts/bench_starts.sh 
 bench-starts-2,2026-12-21,c49f349,dte_top,bench,,,,,,,,"scripts/bench_starts.sh with sign-off's starts 1 to 3 and start 14 at 909 and 833 ps: 96 runs, 96 passed; start 2 at 833 ps (the failing run of release-1.1) passes; starts 3 and 14 at 833 ps write REF_POSTPONE 0 and pass"
 registers-diag-2,2026-12-21,c49f349,dte_top,bench,,,,,,,,"copy of the bench outside the project writing T_REFI 9000 in the refresh sweep: run registers from start 2 at 833 ps stops with the bench error of the refresh hold-off (cycle 2522)"
 fn-1.2,2026-12-21,c49f349,all four levels,function,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 3 on dte_bank_group, dte_top and both DDR5-4800 levels side by side: all five checks passed at each; mutants 29 of 30 and 20 of 20 at the partitions, 28 of 30 and 20 of 20 at the tops, every verdict equal to release-1.1's; uncovered lines and branches equal to release-1.1's"
+release-1.2-try1,2026-12-21,be14101,all four levels,sign-off,,,,,,,,"make signoff SIGNOFF_JOBS=6 from a fresh clone with an empty build/, grades side by side, 23:27 to 00:38: final DEFs of all four levels equal to release-1.1's by SHA-256; SIGNOFF PASS dte_bank_group (29), dte_top (30), dte_bank_group_4800 (30, gatesim 24 of 24); dte_top_4800's sign-off was killed by the kernel for want of memory after 16 checks had passed (gatesim 24 of 24 among them), beside the 1,100 MHz top's run, so it gave no verdict and make exited 2; own checks of both grades passed"
+release-1.2,2026-12-22,95ea8ef,dte_bank_group,sign-off,41.7,0,15.1,0,0,19453,5292.1,make signoff SIGNOFF_JOBS=6 from a clean checkout with the locked limits beside it and no --record; grades one after the other (151 minutes for both): SIGNOFF PASS with 29 checks passed (lock and record included); final DEF equal to release-1.1's by SHA-256
+release-1.2,2026-12-22,95ea8ef,dte_top,sign-off,13.3,0,18.5,0,0,22105,5692.3,same run: SIGNOFF PASS with 30 checks passed; record check equal to closing-2's figures; final DEF equal to release-1.1's; own checks of grade 1100 passed (flat SS +37.0 ps and FF hold +15.5 ps; insertion 513.2 ps and skew 83.4 ps at SS)
+release-1.2,2026-12-22,95ea8ef,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453,5152.3,same run: SIGNOFF PASS with 30 checks passed (gatesim 24 of 24); record check equal to g4800-signoff-1's figures; final DEF equal to release-1.1's
+release-1.2,2026-12-22,95ea8ef,dte_top_4800,sign-off,9.0,0,9.9,0,0,22105,5445.3,same run: SIGNOFF PASS with 31 checks passed (gatesim 24 of 24 and levels included); record check equal; final DEF equal to release-1.1's; own checks of grade 4800 passed (flat SS +45.4 ps and FF hold +8.5 ps; insertion 484.8 ps and skew 85.9 ps at SS)

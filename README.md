@@ -20,35 +20,36 @@ spine between them, the DFI pins on the west edge and the register, backdoor
 and test pins on the north edge, whose wires cross the upper partitions on M7.
 The DDR5-4800 top's picture, `doc/images/dte_top_4800_routed.png`, drawn by
 `make GRADE=4800 picture-top` from layout g4800-5, is byte for byte the one
-drawn again from run release-1.1's build.
+drawn again from run release-1.1's build, whose final DEF files run
+release-1.2 built again byte for byte.
 
-This is release 1.1. One `make signoff` from a clean checkout of commit
-d0b6cd1 with an empty `build/` (run release-1.1) gave SIGNOFF PASS for the
-1,100 MHz partition and top, and SIGNOFF OPEN for the DDR5-4800 partition and
-top: every check of the grade passed apart from one gate-level testbench run,
-which fails on the RTL as well and stands in `signoff/pending`. The DDR5-4800
-grade is therefore not signed off. The project's own checks passed for both
-grades in the same run. The release section below names what backs each
-figure and what is open.
+This is release 1.2. One `make signoff` from a clean checkout of commit
+95ea8ef with an empty `build/` (run release-1.2) gave SIGNOFF PASS at all four
+levels: the 1,100 MHz partition and top and the DDR5-4800 partition and top,
+with nothing in `signoff/pending`. Both grades are signed off. The project's
+own checks passed for both grades in the same run. The release section below
+names what backs each figure and what is open.
 
 ## Targets and results
 
-Every figure below comes from run release-1.1: one `make signoff
-SIGNOFF_JOBS=6` from a clean checkout of commit d0b6cd1 with an empty
-`build/` and the locked limits beside it, in 101 minutes. It rebuilt both
+Every figure below comes from run release-1.2: one `make signoff
+SIGNOFF_JOBS=6` from a clean checkout of commit 95ea8ef with an empty
+`build/` and the locked limits beside it, in 151 minutes. It rebuilt both
 grades from the RTL to GDS and hand-off views, signed off each grade's
 partition and then its top, with the top's IR estimate between them, and ran
-each grade's own checks on the same build; the two grades ran side by side.
+each grade's own checks on the same build; the grades ran one after the
+other. Its final DEF files equal run release-1.1's by SHA-256 at all four
+levels.
 Its record check found every level's figures equal to `runs/signoff.csv`,
 where the 1,100 MHz figures come from run closing-2 and the DDR5-4800 figures
 from run g4800-signoff-1. "Sign-off" figures are the `signoff` command's,
 "flow" figures the flow's own reports, and "own" figures the project's own
-checks. Excerpts are in `runs/release_1_1.rst`. Figures on the SRAM paths
+checks. Excerpts are in `runs/release_1_2.rst`. Figures on the SRAM paths
 rest on the SRAMs' typical-only Liberty with a 10% derate and are estimates.
 
 | Target | Specification | 1,100 MHz partition `dte_bank_group` | 1,100 MHz top `dte_top` | DDR5-4800 partition `dte_bank_group_4800` | DDR5-4800 top `dte_top_4800` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF OPEN: 29 checks passed, `gatesim` open on run `registers` from random start seed 2 | SIGNOFF OPEN: 29 checks passed, `gatesim` open the same way and `levels` on the partition's OPEN |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | Core clock, setup at SS with 5% OCV | 909 ps and 833 ps, slack >= 0 | +41.7 ps (sign-off, at the `viol_code[2]` budget) | +13.3 ps (sign-off, `bd_req_data[99]`); +37.0 ps flat across both levels (own) | +12.3 ps (sign-off, at the `bd_rsp_data[127]` budget) | +9.0 ps (sign-off, backdoor inputs); +45.4 ps flat (own) |
 | Hold at SS and FF | slack >= 0 | +15.1 ps at FF (sign-off) | +18.5 ps at FF (sign-off); +15.5 ps flat (own) | +7.8 ps at FF (sign-off) | +9.9 ps at FF (sign-off); +8.5 ps flat (own) |
 | Shift mode | slack >= 0 | setup +7.24 ns, hold +15.1 ps (sign-off) | setup +451.5 ps, hold +18.5 ps (sign-off) | setup +7.26 ns, hold +7.8 ps (sign-off) | setup +380.1 ps, hold +9.9 ps (sign-off) |
@@ -76,15 +77,15 @@ of partitions take most of it, and no function was cut to reach a count.
 The statement of work accepts the block when sign-off passes at both levels
 and the insertion cap holds in all eight placements, and asks for the
 testbench runs below. The testbench runs are those of sign-off's bench check
-in run release-1.1 on the 1,100 MHz top, on the RTL and on the netlists
+in run release-1.2 on the 1,100 MHz top, on the RTL and on the netlists
 (`run.test=NAME.log` in the check's folder); the interface specification,
 section Testbench, gives each run's pass condition. The same runs passed at
-833 ps on the DDR5-4800 top, apart from the gate-level run `registers` from
-one random start.
+833 ps on the DDR5-4800 top, on the RTL and on both netlists from all four
+starts.
 
-| Acceptance item | Shown by | Result in run release-1.1 |
+| Acceptance item | Shown by | Result in run release-1.2 |
 |---|---|---|
-| Sign-off at both levels | `make signoff` | SIGNOFF PASS for `dte_bank_group` and `dte_top`; SIGNOFF OPEN for the DDR5-4800 grade's two levels |
+| Sign-off at both levels | `make signoff` | SIGNOFF PASS for `dte_bank_group` and `dte_top`, and for the DDR5-4800 grade's `dte_bank_group_4800` and `dte_top_4800` |
 | Every bank of all eight partitions returns read data at exactly CL, at the minimum CL 32, under full backdoor load | testbench run `cl_backdoor` | 192 read bursts of all 32 banks, every beat checked at exactly CL 32; `bd_req_valid` high in 944 of 944 cycles of the reads (both grades) |
 | Launch to first beat at most 9 cycles, equal for all 32 banks | testbench run `launch`, `make launch-to-beat` | 7 cycles in every bank at 909 ps and at 833 ps |
 | One 640-bit burst every 4 cycles for reads, writes and mixed legal bank sequences | testbench run `throughput` (and `workload`) | 4.00 cycles a burst for reads, writes and mixed traffic, 256 bursts each (both grades) |
@@ -92,41 +93,43 @@ one random start.
 | Insertion cap in all eight placements | `make clock-insertion` (own) | 480.9 to 493.5 ps at SS into the eight placements and 513.2 ps at the worst flop at 1,100 MHz; 440.3 to 463.3 ps and 484.8 ps for DDR5-4800; under the 590 ps cap |
 | Four-state reset check and scan shift on the released netlists | `make measures` (own) | no control output unknown after reset on the RTL, the synthesized and the final netlists; all ten scan chains shift (both grades) |
 
-## Release 1.1
+## Release 1.2
 
-- Release: Sweetgrass-DTE 1.1, the commit that carries this section. Its
-  build inputs (RTL, constraints, flow and sign-off configuration) are those
-  of commit d0b6cd1, which run release-1.1 built and signed off from a clean
-  checkout; later commits add only records, documents and the reason text
-  of the two rows in `signoff/pending`, reworded with the cause found after
-  the run (the rows' patterns unchanged).
-- Signed off: the 1,100 MHz grade, `dte_bank_group` (SIGNOFF PASS, 29
-  checks) and `dte_top` (SIGNOFF PASS, 30 checks), with the lock check
-  passing against the locked limits beside the clone. Release 1.0's layouts
-  are unchanged: both final DEF files equal release 1.0's by SHA-256.
-- Not signed off: the DDR5-4800 grade. `dte_bank_group_4800` and
-  `dte_top_4800` read SIGNOFF OPEN. Every timing, layout, IR, power, DRC,
-  LVS, bench, coverage, mutant, frozen-pin, lock and record check passed;
-  the one open item is the gate-level run `registers` from random start
-  seed 2 on the synthesized and final netlists, and the top's `levels` check
-  is open only on the partition's OPEN.
-- The open item's cause: the run fails the same way on the RTL at 833 ps,
-  so no layout, constraint or setting of the grade reaches it. Its
-  write-and-read-back sweep writes a random value into each register, and
-  from this start the value written to `REF_POSTPONE` at 833 ps is 0 (at
-  909 ps the same start writes 7, since the bench draws its random values in
-  another order). The reference model's first refresh step after reset then
-  finds the debt at that limit (cycle 4,318) and flags it as a fault of the
-  bench's stimulus, not as a difference in the DUT's outputs. A diagnostic
-  copy of the bench and model with print statements, outside the project,
-  showed these values; a diagnostic build with a reset `T_REFI` of 9,360 nCK
-  in place of 8,580 moved the failure to cycle 4,708 and did not mend it. The
-  RTL, testbench and model are release 1.0's and stay unchanged for the
-  grade, so the row stands in `signoff/pending` for both grade levels, and
-  the testbench weakness is listed: the sweep can write a postponement limit
-  of 0 while refresh runs uncalibrated. Every other start of the run (all
-  ones, seeds 1 and 3) passes at 833 ps, and the same start passes at 909 ps.
-- Runs behind the figures: release-1.1 (`runs/release_1_1.rst`), with the
+- Release: Sweetgrass-DTE 1.2, the commit that carries this section. Its
+  build inputs (RTL, testbench, constraints, flow and sign-off
+  configuration) are those of commit 95ea8ef, which run release-1.2 built and
+  signed off from a clean checkout; later commits add only records and
+  documents.
+- Signed off: both grades. `dte_bank_group` (SIGNOFF PASS, 29 checks),
+  `dte_top` (SIGNOFF PASS, 30 checks), `dte_bank_group_4800` (SIGNOFF PASS,
+  30 checks) and `dte_top_4800` (SIGNOFF PASS, 31 checks), each with its lock
+  check passing against the locked limits beside the clone and its record
+  check finding every figure equal to `runs/signoff.csv`. `signoff/pending`
+  holds no row.
+- What changed from release 1.1: among the build inputs, the testbench
+  only. Run `registers`
+  failed at 833 ps from random start seed 2 on the RTL and both grade
+  netlists, because its register sweep wrote the random value 0 to
+  `REF_POSTPONE` while the reference model's refresh count ran without a
+  measured phase. The run now writes `T_REFI` and `REF_POSTPONE` first,
+  behind a refresh hold-off (`T_REFI` at its largest while the count is
+  below the reset value), restores both before the count can reach any
+  value written, and stops with a bench error when a step could have fallen
+  meanwhile (interface specification, section Testbench). It still writes
+  and reads back a random value, 0 included, in every writable register.
+  The RTL, constraints, flow and layouts are unchanged: the final DEF files
+  of all four levels equal run release-1.1's by SHA-256. `make signoff` now
+  runs the grades one after the other, since the first try of this run
+  (release-1.2-try1), with the grades side by side, lost the DDR5-4800 top's
+  sign-off to the machine's memory limit.
+- Evidence beside the run: every testbench run on the RTL from ten random
+  starts other than sign-off's, at 909 and 833 ps, passed (`make
+  bench-starts`, runs bench-starts-1 and -2, 336 runs, `runs/bench_starts.rst`),
+  start 2 at 833 ps among them, and starts that write `REF_POSTPONE` 0
+  pass. The mutants of all four levels were caught as in release 1.1, with
+  the same three survivors, and coverage did not move (run fn-1.2,
+  `runs/mutants.rst`), so no recorded figure was renewed.
+- Runs behind the figures: release-1.2 (`runs/release_1_2.rst`), with the
   recorded figures of closing-2 (`runs/closing_2.rst`) and g4800-signoff-1
   (`runs/grade_4800.rst`) in `runs/signoff.csv`; the grade's closure
   (`runs/grade_4800.rst`), port budgets (`runs/port_budgets.rst`), DRC draws
@@ -137,10 +140,17 @@ one random start.
   GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode and corner;
   `doc/integration.rst` is the integration guide. The DDR5-4800 top's DFI pin
   table, from `scripts/dfi_pins.py` on its final DEF, equals 1.0's.
+- Open: the three port-budget overruns of the 1,100 MHz grade, the half of
+  each top's DRC windows that no draw has read, and the mutant survivors that
+  no test reaches (section Closed and open).
 
+Release 1.1 (run release-1.1, commit d0b6cd1) signed off the 1,100 MHz
+grade again and closed the DDR5-4800 grade in implementation; both grade
+levels read SIGNOFF OPEN on the gate-level run `registers` from random start
+seed 2, which release 1.2 mended in the testbench (`runs/release_1_1.rst`).
 Release 1.0 (run closing-2, commit ea5d0f5) signed off both 1,100 MHz levels;
-its figures are those of the 1,100 MHz columns above, which run release-1.1
-gave again.
+its figures are those of the 1,100 MHz columns above, which runs release-1.1
+and release-1.2 gave again.
 
 ## DDR5-4800 grade
 
@@ -155,10 +165,8 @@ partition, a setup step in the top's ECO, useful skew on the backdoor
 response registers, and the partition's budgets revised once from the
 grade's flat timing.
 
-Open for the grade:
+Run release-1.2 signed off both grade levels. Open for the grade:
 
-- The gate-level run `registers` from random start seed 2 (see the release
-  section); with it, each grade level reads SIGNOFF OPEN at best, not PASS.
 - Sign-off's DRC of the top reads 476 of its 2,380 windows a run. Four
   further draws of the grade's top (seeds 2 to 5) found no judged marker; with
   the release run's draw they read 1,210 distinct windows (51%), so the
@@ -180,6 +188,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: function checks of both levels with line and branch coverage and mutants, the partition through placement with its equivalence check, the early sign-off of both levels, the top through placement and the floorplan check |
 | `make bench` | every testbench run in Verilator (`make bench-sim` in the four-state simulator, `make bench-depth` at window depths 4, 8 and 16) |
+| `make bench-starts` | every testbench run in Verilator from ten random starts other than sign-off's, at 909 and 833 ps, side by side, one row a run in `build/bench_starts/results.csv` |
 | `make launch-to-beat` | the launch-to-first-beat latency of all 32 banks from a trace of run `launch` |
 | `make model` | the two Murphi protocol models, outside CI |
 | `make synth-bg synth-top` | synthesis of each level |
@@ -191,7 +200,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make views-check` | each level's hand-off views read in a fresh timing session |
 | `make port-budgets`, `make partition-ports` | the top's need at each partition port group from flat timing, and the partition's own slack against its budgets |
 | `make dfi-pins` | the DFI pin table of the integration notes, from the routed top |
-| `make signoff` | both grades from a clean checkout to GDS, then for each grade side by side the full sign-off of the partition, the top's IR estimate and the full sign-off of the top, with the grade's own checks beside them (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`, `SIGNOFF_GRADES`); it fails when any sign-off or own check fails |
+| `make signoff` | both grades from a clean checkout to GDS, then for each grade in turn the full sign-off of the partition, the top's IR estimate and the full sign-off of the top, with the grade's own checks beside them (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`, `SIGNOFF_GRADES`, `SIGNOFF_SIDE_BY_SIDE=1` on a machine with more than 47 GB); it fails when any sign-off or own check fails |
 | `make own-checks` | one grade's own checks: `make measures`, the floorplan check, launch to first beat at the grade's period, the port budgets and the views read check |
 | `make GRADE=4800 TARGET` | any flow, check or view target for the DDR5-4800 grade, in its own build folders; `GRADE=1100` is the default |
 
@@ -214,6 +223,16 @@ with room (about 15 GB); a link to a cache folder works.
 
 ## Closed and open
 
+Closed in release 1.2: the DDR5-4800 grade signed off at both levels; the
+testbench's run `registers` writes its refresh registers behind a refresh
+hold-off, so that its stimulus is legal at any core period and from any
+random start, with a bench error when a refresh step could fall while a
+written postponement limit holds; `make bench-starts`, every run from ten
+further random starts at both grades' periods. In run release-1.2 the
+testbench's runs took 25.5 s (`dte_top`) to 36.0 s (`dte_top_4800`) in
+sign-off's bench check, under the 40 s that the check asks for, where
+run closing-2 had noted 51 s.
+
 Closed in release 1.1: the DDR5-4800 grade at 833 ps, closed in
 implementation on release 1.0's RTL, with every sign-off check of both its
 levels passing apart from one gate-level testbench run; its own constraints,
@@ -232,10 +251,6 @@ acceptance runs for throughput by stream kind and for each reset alone.
 
 Open, and known weaknesses:
 
-- The DDR5-4800 grade is not signed off: the gate-level run `registers`
-  from random start seed 2 fails at 833 ps at both levels and on the RTL,
-  because the run can write a `REF_POSTPONE` limit of 0 (release section).
-  The testbench and model are locked for the grade.
 - The partition's port budgets were revised a second time from flat timing
   of run closing-1. On the released layouts three groups need more than their
   budget: `scan_out*` by 46.9 ps, `scan_in*` by 15.7 ps and `cfg_rdata` by
@@ -251,6 +266,10 @@ Open, and known weaknesses:
   of its count (at most 7 reads are ever queued), and a command-assembly
   reset value that is reloaded at every edge before any command executes
   (`runs/mutants.rst`).
+- Run `registers` holds the refresh count off while its random
+  `REF_POSTPONE` stands, because the run does not measure the count's phase;
+  so `REF_LATE` at a random limit is not checked there. Run `refresh`
+  measures the phase and checks `REF_LATE` at limits 0 and 1 only.
 - The DDR5 command encodings in the interface specification were written
   without the JEDEC text at hand and have not been compared with it.
 - Timers differ in how they take the port budgets' reference register: on
@@ -260,7 +279,4 @@ Open, and known weaknesses:
 - The sign-off command's ASAP7 DRC reads only part of a large die
   (476 of 2,380 windows of the top), as its help says, and ASAP7 has no LVS
   deck, so LVS traces metal to the cells' pins.
-- The testbench's runs take 51 s in sign-off's bench check, over
-  the 40 s that the check notes as its budget for gate-level and mutant
-  runs; the check passes.
 - The integration notes list the weaknesses that concern the chip team.
