@@ -86,9 +86,9 @@ Check lines of the DDR5-4800 top, in the order they ended::
 
 Testbench time: sign-off's bench check ran all testbench runs on the RTL
 in 25.9 s at ``dte_bank_group`` and 25.5 s at ``dte_top``
-(``rtl_simulation_s``), and in 34.3 s and 36.0 s at the DDR5-4800 levels,
-which ran beside their own checks; all four are under the 40 s that the
-check asks for. Release 1.0's run closing-2 had noted 51 s at the top.
+(``rtl_simulation_s``), and in 34.3 s and 36.0 s at the DDR5-4800 levels;
+all four are under the 40 s that the check asks for. Why the grade's runs
+took longer was not looked into. Release 1.0's run closing-2 had noted 51 s at the top.
 
 Layouts
 -------
