@@ -51,3 +51,28 @@ EQUIV_TOP_AFTER ?= place-top
 
 equiv-top: $(EQUIV_TOP_AFTER) $(BUILD)/dte_top/synth.v
 	$(call equiv_run,dte_top,$(EQUIV_TOP_NETLIST),$(EQUIV_ROOT)/dte_top/equiv,$(TOP_RTL),dte_bank_group,clk reg_clk,off,$(BUILD)/dte_top/synth/stages)
+
+# Compare two syntheses register by register, to find what a patch changed:
+# $(call equiv_registers,TOP,RELEASED,PATCHED,DIR,BOX_SOURCES,BLACKBOXES,CLOCKS)
+# The released netlist is the reference. The check is expected to find
+# differences, so it passes on exit 1 with a NOT-EQUIVALENT verdict and every
+# differing point listed in DIR/report.json, and fails on anything else.
+EQUIV_REGISTER_BUDGET_S ?= 1200
+
+define equiv_registers
+	@echo "Register comparison of $(3) with $(2)"
+	@rm -rf $(4)
+	@mkdir -p $(4)/in
+	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(6)) --remove-port scan_out \
+	  --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(5) $(2) > $(4)/ref.log 2>&1 \
+	  || { tail -n 20 $(4)/ref.log; exit 1; }
+	@python3 scripts/drop_ports.py $(3) $(4)/in/net.v --top $(1) --port scan_out
+	@sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call quoted_list,$(EQUIV_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call quoted_list,$(7))|" -e "s|@CONTROL_RULE@|off|" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" \
+	  -e "s|@BUDGET@|$(EQUIV_REGISTER_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" -e "/^hints:/d" tools/equiv_job.yaml > $(4)/job.yaml
+	@echo "max_reported_differences: 100000" >> $(4)/job.yaml
+	@cd $(4) && { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; grep 'Verdict' equiv.log; \
+	  if [ $$status -ne 1 ] || ! grep -q 'Verdict: NOT-EQUIVALENT' equiv.log; then \
+	    echo "Register comparison of $(1) ended with exit $$status, see $(4)/equiv.log"; exit 1; fi; }
+	@echo "Register comparison of $(1) done, differences in $(4)/report.json"
+endef
