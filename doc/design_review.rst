@@ -10,7 +10,8 @@ carries and the test or run that covers it. Later reviews of changes to the
 architecture add rows below. Rows R2-1 to R2-4 come from a second review of
 the plan, which also worked cases by reading it; each case held for the plan
 and is fixed in this design. Rows DR-14 to DR-17 come from a review of the
-plan's section Speed grade DDR5-4800, also by reading.
+plan's section Speed grade DDR5-4800, also by reading. Rows DR-18 to DR-22
+come from a review of the plan's section ECO 1, also by reading.
 
 Testbench runs are named by their plusarg (``+test=NAME``). The window run
 also runs at depths 4, 8 and 16 by ``make bench-depth``.
@@ -236,6 +237,72 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
      - the sign-off goals and ``frozen`` check of both 4800 levels in runs
        g4800-signoff-1, release-1.1 and release-1.2, which passed
 
+   * - DR-18
+     - high
+     - The plan first fed the refresh window counters from the partition
+       command lanes. Their code has no RFM, so an RFMab at nCK 0 opened no
+       window and an ACT at nCK 100 was not logged. The lanes are also
+       loaded a stage after the checker decides, so an ACT that breaks
+       tRRD_S and tRFC gave two top entries a cycle apart.
+     - The counters take the checker's own decoded long and short commands.
+       T_RFC is decided in the same cycle as the other top checks and joins
+       their lowest-code selection, so a command gives at most one top
+       entry.
+     - |refresh_cycle|, RFMab and RFMsb each followed by an ACT one nCK
+       before the window ends and at its end, and an ACT that breaks tRRD_S
+       and tRFC together (one entry, tRRD_S)
+   * - DR-19
+     - medium
+     - A REFab at nCK 0 opens every window to nCK 649. A REFsb of bank index
+       1 at nCK 100 restarted that window to end at nCK 386, so an ACT to
+       bank index 1 at nCK 400 passed, although it falls inside the REFab's
+       tRFC.
+     - A refresh inside a window is logged, and each bank index that it
+       covers keeps the later of its old end and the new one.
+     - |refresh_cycle|, a REFab at nCK 0 and a REFsb of bank index 1 at nCK
+       100, with an ACT to bank index 1 at nCK 400 logged and one at nCK 649
+       not logged
+   * - DR-20
+     - medium
+     - No released clock gate serves 0x012 or 0x013. A new gate below a
+       ``clk`` leaf adds 45 to 70 ps of insertion at SS to its flops, where
+       the spine has 76.8 ps left to the 590 ps cap and 16.6 ps to the skew
+       limit. The chain nearest ``u_config`` by location can also be chain 9,
+       which belongs to ``reg_clk``.
+     - ``T_RFC`` and ``T_RFC_SB`` hold their value through a load-enable mux
+       on an ungated ``clk`` leaf, and the interface specification states
+       their value in test mode. Every new flop goes into chain 8, never
+       chain 9.
+     - the project's insertion and skew measurement on the ECO top in all
+       eight placements, the scan shift simulation through every chain, and
+       sign-off's crossings check of ``dte_top_eco1``, in run release-1.3
+   * - DR-21
+     - medium
+     - The ECO starts from the release top's final DEF, which is filled. New
+       cells can be legalized only once the fill is removed, and each
+       removed filler counts as a removed start cell, so the frozen
+       placement check fails when only the swept gates are excepted.
+     - The ``[frozen]`` table of ``dte_top_eco1`` excepts the kit's filler
+       cells, with the reason, beside the swept gates.
+     - sign-off's ``frozen`` check of ``dte_top_eco1`` in run release-1.3
+   * - DR-22
+     - medium
+     - Gate names do not match between two netlists, so whole fan-in cones
+       are copied. The violation registers sit behind every top check and
+       the read-data register behind the register read mux, so cells added
+       and removed come to well over a thousand, against goals bounded from
+       about 400 new cells.
+     - The changed registers are found by a register-by-register
+       equivalence check of the released and patched syntheses, their cones
+       are counted, and the goals are set from those counts. The run record
+       gives the slack of the re-placed cones before and after repair. The
+       finding that the log's overflow count also changes was checked and
+       not taken, because the log's next-state logic is unchanged and sees
+       the new class through the checker's registers.
+     - the ECO's run record ``runs/eco1.rst`` (changed registers, cone sizes
+       and goals) and sign-off's ``frozen`` figures of ``dte_top_eco1`` in
+       run release-1.3
+
 .. |workload| replace:: ``test=workload``
 .. |cl_backdoor| replace:: ``test=cl_backdoor``
 .. |resets| replace:: ``test=resets``
@@ -244,3 +311,4 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
 .. |windows| replace:: ``test=windows``
 .. |hazards| replace:: ``test=hazards``
 .. |cases| replace:: ``test=cases``
+.. |refresh_cycle| replace:: ``test=refresh_cycle``

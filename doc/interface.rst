@@ -9,6 +9,16 @@ gives what you see at the ports and registers of ``dte_top`` and at the ports
 of the bank-group partition ``dte_bank_group``, with the outcome wherever two
 requests can meet on one address or resource.
 
+ECO 1 adds a refresh cycle time (tRFC) check to the 1,100 MHz grade in release
+1.3. The build that carries it is the ECO top ``dte_top_eco1``, which is
+``dte_top`` built from the patched sources, with the same ports, partitions and
+clocks. It adds the registers ``T_RFC`` and ``T_RFC_SB``, the violation class
+T_RFC and the rules of section Refresh cycle time. Text marked "ECO 1 build"
+applies to ``dte_top_eco1`` alone, and everything else applies to both builds.
+The released ``dte_top`` and the DDR5-4800 grade do not have ECO 1. They read 0
+at 0x012 and 0x013 and ignore writes there, as at every unlisted address, and
+never log T_RFC.
+
 Conventions
 -----------
 
@@ -323,6 +333,58 @@ take RAA_REF_DEC off (not below zero), RFMab and RFMsb clear it; an entry is
 logged when an ACT takes a count from RAA_MMT to RAA_MMT + 1. PRE of a closed
 bank does not restart its tRP, and PREab and PREsb act only on open banks.
 
+Refresh cycle time (ECO 1 build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO 1 build the top also checks that no bank is used while it
+refreshes. A REF or RFM with nCK *r* opens a refresh window on each bank index
+that it covers, and the window ends at nCK *r* plus the programmed length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Bank indices covered
+     - Length
+   * - REFab, RFMab
+     - 0 to 3
+     - ``T_RFC``
+   * - REFsb, RFMsb
+     - BA
+     - ``T_RFC_SB``
+
+There is one refresh window per bank index, shared by all eight bank groups,
+because a refresh acts on that bank in every group. A command with nCK *t* is
+inside a window that ends at nCK *x* when *t* < *x*, so a command exactly
+``T_RFC`` nCK after a REFab is legal. These commands are logged as T_RFC when
+they are inside the window of a bank index:
+
+* an ACT to that bank index in any bank group. The entry carries the ACT's
+  bank group and bank.
+* a REF or RFM that covers that bank index. The entry carries the command's
+  BG and BA fields.
+
+A refresh that is logged is still executed, and it opens its own windows.
+Each bank index that it covers then keeps the later of its old end and the new
+one, so a REFsb inside a REFab's window never shortens it. For example, with
+the reset values, a REFab at nCK 0 and a REFsb of bank index 1 at nCK 100 (which
+is logged) leave bank index 1's window ending at nCK 649. An ACT to bank index
+1 at nCK 400 is then logged, and one at nCK 649 is not. A REFsb of another
+bank index inside a same-bank window is legal. No other command is checked
+against the windows.
+
+T_RFC is decided in the same cycle as the other top checks and takes part in
+the one-entry rule above. Its code is the highest of the top's classes, so
+T_RFC is logged only when the command breaks no other top check. An ACT that
+breaks tRRD_S and tRFC gives one entry, tRRD_S. A refresh breaks no other top
+check, so T_RFC is its only top class.
+
+A refresh takes the length programmed when it is decoded, and a later write
+to ``T_RFC`` or ``T_RFC_SB`` does not move a window that is already open. A
+core reset closes every window. You program ``T_RFC`` with the device's tRFC1,
+or with tRFC2 when the controller uses fine granularity refresh, and
+``T_RFC_SB`` with tRFCsb, each in nCK.
+
 Live read and write on one bank
 -------------------------------
 
@@ -432,6 +494,16 @@ with ``reg_rdata`` valid while ``reg_ack`` is high and zero while it is low. The
      - RAA_REF_DEC
      - 32
      - [7:0]
+   * - 0x012
+     - T_RFC
+     - 649
+     - ECO 1 build only. [10:0] nCK, refresh window of REFab and RFMab (the
+       reset value is tRFC1 of a 16 Gb device, 295 ns)
+   * - 0x013
+     - T_RFC_SB
+     - 286
+     - ECO 1 build only. [10:0] nCK, refresh window of REFsb and RFMsb
+       (130 ns)
    * - 0x020
      - LOG_STATUS
      - 0
@@ -519,11 +591,63 @@ top violations carry the command's bank group and bank; entries that have no
 bank (MRW, MRR, WR_DATA_STRAY, CL_UNSUPPORTED, REF_LATE) carry bank group 0
 and bank 0, except that REF_LATE carries the lowest late bank index.
 
-Class codes: 1 tRCD, 2 tRP, 3 tRAS, 4 tRC, 5 tRTP, 6 tWR, 7 CLOSED_BANK, 8
-OPEN_BANK, 9 REF_OPEN, 10 RW_COLLISION, 16 tRRD_S, 17 tRRD_L, 18 tFAW, 19
-tCCD_S, 20 tCCD_L, 21 tCCD_L_WR, 22 REF_LATE, 23 RFM_LATE, 24 WR_DATA_MISSING,
-25 WR_DATA_STRAY, 26 CL_UNSUPPORTED, 27 READ_OVERLAP, 28 WRITE_OVERLAP, 29
-BAD_COMMAND.
+Codes 1 to 10 come from the partitions and codes 16 and above from the top.
+
+.. list-table:: Class codes
+   :header-rows: 1
+
+   * - Code
+     - Class
+   * - 1
+     - tRCD
+   * - 2
+     - tRP
+   * - 3
+     - tRAS
+   * - 4
+     - tRC
+   * - 5
+     - tRTP
+   * - 6
+     - tWR
+   * - 7
+     - CLOSED_BANK
+   * - 8
+     - OPEN_BANK
+   * - 9
+     - REF_OPEN
+   * - 10
+     - RW_COLLISION
+   * - 16
+     - tRRD_S
+   * - 17
+     - tRRD_L
+   * - 18
+     - tFAW
+   * - 19
+     - tCCD_S
+   * - 20
+     - tCCD_L
+   * - 21
+     - tCCD_L_WR
+   * - 22
+     - REF_LATE
+   * - 23
+     - RFM_LATE
+   * - 24
+     - WR_DATA_MISSING
+   * - 25
+     - WR_DATA_STRAY
+   * - 26
+     - CL_UNSUPPORTED
+   * - 27
+     - READ_OVERLAP
+   * - 28
+     - WRITE_OVERLAP
+   * - 29
+     - BAD_COMMAND
+   * - 30
+     - T_RFC (ECO 1 build only)
 
 Resets
 ------
@@ -564,7 +688,7 @@ The registers that you can read back then hold these values:
    :header-rows: 1
 
    * - Registers
-     - Value loaded at every edge while ``test_mode`` is high
+     - Value while ``test_mode`` is high
    * - PHY_WR_OFFSET to RAA_REF_DEC (0x004 to 0x011), and T_RCD to FILL_ECC
        (0x100 to 0x107) in every bank group
      - the ``reg_wdata`` word of the latest register-port request, read or
@@ -577,6 +701,14 @@ The registers that you can read back then hold these values:
        of field 0 are not gated and keep their value.
    * - MR0 to MR63
      - bits of the CA inputs, so their values are not defined
+   * - ``T_RFC`` and ``T_RFC_SB`` (0x012 and 0x013), ECO 1 build only
+     - their own value, changed only by a register-port write to their
+       address
+
+In the ECO 1 build, ``T_RFC`` and ``T_RFC_SB`` are not behind a clock gate.
+They sit on the ungated ``clk`` and hold their value through a load enable,
+so ``test_mode`` does not act on them, unlike the gated registers above. Like
+every scan flop, they take the chain's data while ``scan_en`` is high.
 
 The violation log's entries, the read FIFO, the backdoor queue and the banks'
 write and capture registers also load at every edge, so the contents of the
@@ -745,6 +877,18 @@ with ``make bench``, and in the simulator with ``make bench-sim``.
    * - ``resets``
      - each reset alone in mid-traffic, and an access in the first cycle
        after each reset ends
+   * - ``refresh_cycle`` (ECO 1 build)
+     - every rule of section Refresh cycle time at the limit and one nCK
+       under it, in both phases, for REFab, REFsb, RFMab and RFMsb, at the
+       reset lengths and at random ones, with ``T_RFC`` and ``T_RFC_SB`` read
+       back and a core reset inside an open window
+
+In the ECO 1 build every released run keeps its checks. Run ``refresh``
+writes 4 to ``T_RFC`` and ``T_RFC_SB`` after ``T_REFI``, because it pays
+refresh debt with refreshes as close as 4 nCK apart, and its log must hold
+its REF_LATE and RFM_LATE entries. In ``hazards``, ``cases`` and ``timing``
+the refreshes that fall inside a window are predicted by the model and logged
+as T_RFC.
 
 The acceptance items of the statement of work are shown by these runs:
 

@@ -18,7 +18,9 @@ the shared SRAM buffer of *Design and Implementation of a High Performance
 Storage Leveraging the DRAM Host Interface*, section 4.1.1. The live DFI side
 always wins the SRAM, and each bank has its own SRAM controller, so backdoor
 traffic never moves a live access. A second speed grade runs the same block at
-833 ps (1.2 GHz), as section Speed grade DDR5-4800 describes.
+833 ps (1.2 GHz), as section Speed grade DDR5-4800 describes. Release 1.3 adds
+a refresh cycle time check to the 1,100 MHz grade as a functional ECO on its
+routed top, as section ECO 1 describes.
 
 You will find the ports, encodings, register map, latencies and hazards in the
 interface specification, which is the contract between the RTL, the model and
@@ -1089,3 +1091,167 @@ taken from it through routing, GDS and the full sign-off run, and the reset
 X check and scan shift passed on its final netlists. From here on an RTL
 change needs a reason from a report, a review or a failing test, and its
 commit states that reason.
+
+ECO 1
+-----
+
+The checker of release 1.2 does not look at tRFC, so a controller that sends
+an ACT to a bank that is still refreshing goes unseen, and that is one of the
+commonest refresh faults that a validation tester must catch. ECO 1 adds the
+check to the 1,100 MHz grade as a functional ECO on the release top's routed
+database. The result is release 1.3, with the ECO top ``dte_top_eco1``. The
+interface specification, section Refresh cycle time, gives the function, the
+registers ``T_RFC`` (0x012) and ``T_RFC_SB`` (0x013) and the class T_RFC
+(code 30). No port, partition, pin or clock changes, and the partitions keep
+their released layout. The DDR5-4800 grade keeps the content of release 1.2.
+
+The new logic lies inside ``u_checker`` and ``u_config`` in the spine. It is
+four refresh window counters of 11 bits, one per bank index, which count nCK
+two a DFI cycle like the other top checks, and the two 11-bit registers. That
+is 66 flops in the RTL and about 400 cells (estimate from the plan). Each
+counter holds the end of its bank index's window, and a refresh inside a
+window keeps the later of the old and the new end, so a same-bank refresh
+never shortens an all-bank window (the design review, DR-19).
+
+Where the new logic meets the frozen logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is written so that the new logic meets the frozen logic at as
+few points as possible, because every register fed from a changed point must
+be copied into the routed database with its whole fan-in cone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Frozen logic
+     - New logic
+   * - Commands
+     - the checker's own decoded long and short command inputs (valid, lane,
+       ACT, bank, REF, RFM and all-bank bits)
+     - the window counters in the new module ``dte_refresh_window``,
+       instance ``u_checker.u_refresh_window``
+   * - Register write
+     - the configuration write path in ``u_config`` (the write strobe of the
+       top's own registers, the address and the write data)
+     - the load enables of ``t_rfc`` and ``t_rfc_sb`` in ``u_config``
+   * - Register read
+     - the read mux of the top's own registers, at the input of the
+       ``access_rdata`` register
+     - two new mux inputs at 0x012 and 0x013
+   * - Class
+     - the checker's class selection, ahead of its violation registers
+     - T_RFC, last in an ACT's selection and after BAD_COMMAND on each
+       one-cycle command lane
+   * - Violation log
+     - ``u_log``, unchanged
+     -
+
+The counters do not take the partition command lanes (``cmd0_*`` and
+``cmd1_*``). Their code has no RFM, so an RFMab or RFMsb would open no window,
+and they are loaded a stage after the checker decides, so an ACT that breaks
+tRRD_S and tRFC would give two top entries a cycle apart (the design review,
+DR-18). Decided from the checker's own inputs, T_RFC joins the lowest-code
+selection of the other top checks in the same cycle. The violation log needs
+no change, since it sees the new class through the checker's violation
+registers.
+
+Changed registers and cone sizes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gate names do not match between two syntheses, so the ECO cannot pick single
+gates out of the patched netlist. It copies the fan-in cone of every register
+whose next state changed. These registers are found by a register-by-register
+equivalence check of the released and patched syntheses, and their fan-in
+cones are counted before the ECO runs. The ECO's run record
+(``runs/eco1.rst``) gives the counts of changed registers and cone cells, and
+the goals set from them.
+
+From the RTL, the changed registers are expected to be the checker's
+violation registers and the ``access_rdata`` register of ``u_config``, beside
+the new flops. The violation registers sit behind every top check and
+``access_rdata`` behind the whole register read mux, so each cone comes to
+several hundred cells, well above the new logic itself (the design review,
+DR-22). The log's registers, its overflow count included, keep their
+next-state logic, because they see the new class only through the checker's
+registers.
+
+Clocking and scan of the new flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No released clock gate serves 0x012 or 0x013, since each configuration
+register has its own gate. A new gate below a ``clk`` leaf would add 45 to
+70 ps of insertion at SS to its flops. The spine has 76.8 ps left to the
+590 ps cap and 16.6 ps to the 100 ps skew limit (section Budgets and status),
+so a new gate could break both. The two registers therefore sit on an
+ungated ``clk`` leaf and hold their value through a load-enable mux, and the
+window counters, which load at every edge, sit on ungated leaves too. With no
+gate, ``test_mode`` does not act on the registers, and the interface
+specification, section Test mode, gives their value while it is high.
+
+The new flops are SDFH scan flops in chain 8, the top's ``clk`` chain. The
+registers belong to ``u_config``, which sits with the register bridge's
+``reg_clk`` logic in the spine below the north pins, so the chain nearest by
+location can be chain 9 of ``reg_clk``. The new flops never join chain 9, because every chain
+must stay within one clock domain (the design review, DR-20).
+
+Timing of the re-placed cones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copied cones are placed again among locked cells, so their paths are not
+those of the release. After incremental routing they are repaired for hold
+and setup at the release's margins, those of the release top's own repair
+step. The run record gives the slack of the re-placed cones before
+and after repair.
+
+Carrying the ECO
+~~~~~~~~~~~~~~~~
+
+The frozen design's RTL and scripts stay as they are, so make still rebuilds
+the four released levels, with final DEF files equal to those of release 1.2
+by content hash. The released ``rtl/``, ``model/``, ``tb/``, constraints and
+flow scripts are not changed. ``eco/`` holds the RTL, model and testbench
+change as one patch, which make applies to a copy of the frozen sources in
+``build/``. The patched RTL is synthesized with the released settings.
+
+One scripted ECO stage then edits the release top's routed database. Make
+runs it after the release top is rebuilt, in these steps:
+
+#. Remove the fill.
+#. Copy in the new cells and the fan-in cones of the changed registers from
+   the synthesis of the patched RTL, where register names match, and sweep
+   the gates left dead.
+#. Legalize the new cells with every unchanged cell locked, so that no start
+   cell moves.
+#. Route incrementally, global and then detailed.
+#. Repair hold and setup, then antennas.
+#. Fill the rows again and write the GDS.
+
+The hand-off views of the ECO top (GDS, LEF, Liberty, netlist, SPEF and SDC)
+are written beside those of the release.
+
+Sign-off of the ECO top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/dte_top_eco1.toml`` signs off ``dte_top_eco1``. It includes the
+specification's limits of the ECO top, which are the top's limits with the
+die width and height of release 1.0 as goals. Its synthesized netlist is that
+of the patched RTL. Its ``[frozen]`` table starts from the release top's
+final DEF and keeps ports, pins, pin order, outline and placement. Two kinds
+of cell are excepted, each with its reason in the table:
+
+* The gates that the sweep removed. Their function now lies in the copied
+  cones, so their removal is the change itself.
+* The kit's filler cells (``FILLER_ASAP7_75t_*`` and
+  ``FILLERxp5_ASAP7_75t_*``). The final DEF is filled, and the new cells can
+  be legalized only after the fill is removed, so each removed filler would
+  otherwise count as a removed start cell and fail the placement check (the
+  design review, DR-21).
+
+The configuration also holds the ECO's own targets as goals: cells added,
+removed and moved, and nets rerouted, bounded from the counted cones and not
+from the new logic alone. Beside sign-off, the testbench runs on the patched
+RTL and the ECO netlists, with mutants and coverage of the changed units, and
+the project's own checks run on the ECO top: the scan shift simulation,
+the four-state reset check, flat timing across both levels in both modes,
+clock insertion in all eight placements, skew and the SLVT share.
