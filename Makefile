@@ -70,7 +70,8 @@ BENCH_RUNS ?= workload
 
 designs:
 	python3 scripts/design_json.py $(foreach test,$(BENCH_RUNS),--plusargs +test=$(test)) \
-	  --model-files "$(filter model/%,$(BENCH_FILES))" --bench-files "$(filter tb/%,$(BENCH_FILES))"
+	  --model-files "$(filter model/%,$(BENCH_FILES))" --bench-files "$(filter tb/%,$(BENCH_FILES))" \
+	  --eco-patch $(ECO1_PATCH) --eco-root $(ECO1_SRC)
 
 # Synthesis of one level: $(call synthesize,TOP,RTL,SDC,OUT,BLACKBOXES,SYNCHRONISERS)
 define synthesize
@@ -216,3 +217,6 @@ signoff-grade: designs synth-bg synth-top $(SIGNOFF_LAYOUTS) $(FROZEN_DEFS)
 	exit $$status
 
 FORCE:
+
+# ECO 1 of the 1,100 MHz top
+include eco/eco1.mk

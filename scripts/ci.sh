@@ -64,6 +64,7 @@ begin function-top make signoff-function-top FUNCTION_CHECKS="$checks"
 begin function-bg make signoff-function-bg FUNCTION_CHECKS="$checks"
 begin function-top-4800 make signoff-function-top GRADE=4800 FUNCTION_CHECKS=lock,design,bench
 begin function-bg-4800 make signoff-function-bg GRADE=4800 FUNCTION_CHECKS=lock,design,bench
+begin function-top-eco1 make signoff-function-eco1 FUNCTION_CHECKS=lock,design,bench
 
 # Run the flow through placement, with its checks
 step place-bg make place-bg
@@ -80,6 +81,7 @@ finish function-bg
 finish function-top
 finish function-bg-4800
 finish function-top-4800
+finish function-top-eco1
 
 # Sum up
 echo

@@ -22,6 +22,9 @@ def main():
     parser.add_argument("--bench-files", default="", help="testbench files, in compile order")
     parser.add_argument("--model-files", default="", help="reference model files, in compile order")
     parser.add_argument("--plusargs", action="append", default=[], help="one run of the testbench")
+    parser.add_argument("--eco-patch", help="patch of an ECO top, whose sources make patches under --eco-root")
+    parser.add_argument("--eco-root", help="folder of the patched copy")
+    parser.add_argument("--eco-name", default="dte_top_eco1")
     args = parser.parse_args()
 
     # Collect the RTL, package first
@@ -91,6 +94,28 @@ def main():
                          "sdc": [sdc.replace(f"{name}.func.sdc", f"{name}_4800.func.sdc")
                                  for sdc in design["flow"]["sdc"]]}
         designs.append((f"{name}_4800", grade))
+
+    # Describe an ECO top: the released top's sources as patched in a copy,
+    # with the files that the patch adds
+    if args.eco_patch:
+        root = Path(args.eco_root)
+        patched = []
+        with open(args.eco_patch) as stream:
+            for line in stream:
+                if line.startswith("+++ "):
+                    patched.append(line.split()[1].split("/", 1)[1])
+        added = [name for name in patched if not Path(name).exists()]
+        added_rtl = sorted(name for name in added if name.startswith("rtl/top/"))
+        if [name for name in added if name.startswith("rtl/") and name not in added_rtl]:
+            sys.exit("design_json: the patch adds RTL outside rtl/top, which this description does not place")
+        eco_top_rtl = top_rtl + added_rtl
+        eco_top_rtl = eco_top_rtl[:len(partition_rtl)] + sorted(eco_top_rtl[len(partition_rtl):])
+        eco = json.loads(json.dumps(top))
+        eco["generated"] = NOTE.replace("from rtl/", f"from rtl/, {args.eco_patch}")
+        eco["files"] = [str(root / name) for name in eco_top_rtl]
+        eco["bench"]["files"] = [str(root / name) for name in bench_files]
+        eco["model"] = [str(root / name) for name in model]
+        designs.append((args.eco_name, eco))
 
     # Write them
     out = Path(args.out)

@@ -86,22 +86,26 @@ XCHECK_CELL_MODELS = $(wildcard $(MEASURE_PLATFORM)/verilog/stdcell/asap7sc7p5t_
 
 xcheck: xcheck-rtl xcheck-synth
 
+# Design description and synthesized netlist of the level checked
+XCHECK_DESIGN ?= designs/dte_top.json
+XCHECK_SYNTH_NETLIST ?= $(BUILD)/dte_top/synth.v
+
 xcheck-rtl:
 	@mkdir -p $(MEASURE_OUT)
-	python3 scripts/xcheck/xcheck.py --run "$(XCHECK_RUN)" --out $(MEASURE_OUT)/xcheck/rtl 2>&1 \
+	python3 scripts/xcheck/xcheck.py --run "$(XCHECK_RUN)" --design $(XCHECK_DESIGN) --out $(MEASURE_OUT)/xcheck/rtl 2>&1 \
 	  | tee $(MEASURE_OUT)/xcheck_rtl.log
 	@grep -q '^XCHECK PASS$$' $(MEASURE_OUT)/xcheck_rtl.log
 
 xcheck-synth:
 	@mkdir -p $(MEASURE_OUT)
-	python3 scripts/xcheck/xcheck.py --run "$(XCHECK_NETLIST_RUN)" --netlist $(BUILD)/dte_top/synth.v \
+	python3 scripts/xcheck/xcheck.py --run "$(XCHECK_NETLIST_RUN)" --design $(XCHECK_DESIGN) --netlist $(XCHECK_SYNTH_NETLIST) \
 	  --netlist $(BUILD)/dte_bank_group/synth.v $(addprefix --cells ,$(XCHECK_CELL_MODELS)) \
 	  --out $(MEASURE_OUT)/xcheck/synth 2>&1 | tee $(MEASURE_OUT)/xcheck_synth.log
 	@grep -q '^XCHECK PASS$$' $(MEASURE_OUT)/xcheck_synth.log
 
 xcheck-final:
 	@mkdir -p $(MEASURE_OUT)
-	python3 scripts/xcheck/xcheck.py --run "$(XCHECK_NETLIST_RUN)" --netlist $(MEASURE_TOP_NETLIST) \
+	python3 scripts/xcheck/xcheck.py --run "$(XCHECK_NETLIST_RUN)" --design $(XCHECK_DESIGN) --netlist $(MEASURE_TOP_NETLIST) \
 	  --netlist $(MEASURE_BG_NETLIST) $(addprefix --cells ,$(XCHECK_CELL_MODELS)) \
 	  --out $(MEASURE_OUT)/xcheck/final 2>&1 | tee $(MEASURE_OUT)/xcheck_final.log
 	@grep -q '^XCHECK PASS$$' $(MEASURE_OUT)/xcheck_final.log
