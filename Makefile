@@ -176,20 +176,31 @@ ci:
 # step of each runs; the target fails if any does. Two tops' sign-off side by
 # side ran the machine's 47 GB out of memory once, so SIGNOFF_SIDE_BY_SIDE=1,
 # which runs the grades at once, suits only a larger machine.
-SIGNOFF_GRADES ?= 1100 4800
+# The ECO 1 top (eco1) is laid out on the 1,100 MHz top's final layout beside
+# the first grade's sign-off, and signed off after it with its own checks.
+SIGNOFF_GRADES ?= 1100 eco1 4800
 SIGNOFF_SIDE_BY_SIDE ?= 0
 
 signoff: designs synth-bg synth-top
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
-	@status=0; pids=""; \
+	@status=0; pids=""; eco=""; \
+	if echo " $(SIGNOFF_GRADES) " | grep -q " eco1 "; then \
+	  echo "Layout of the ECO 1 top, log in $(BUILD)/eco1_layout.log"; \
+	  $(MAKE) --no-print-directory eco1-layout views-eco1 > $(BUILD)/eco1_layout.log 2>&1 & eco=$$!; \
+	fi; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "Sign-off of grade $$grade, log in $(BUILD)/signoff_grade_$$grade.log"; \
-	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $(BUILD)/signoff_grade_$$grade.log 2>&1 & \
+	  target=signoff-grade; \
+	  if [ $$grade = eco1 ]; then \
+	    target=signoff-eco1-grade; \
+	    wait $$eco || { status=1; echo "the ECO 1 layout failed, see $(BUILD)/eco1_layout.log"; tail -n 5 $(BUILD)/eco1_layout.log; }; \
+	  fi; \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ] && [ $$grade != eco1 ]; then \
+	    $(MAKE) --no-print-directory GRADE=$$grade $$target > $(BUILD)/signoff_grade_$$grade.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  else \
-	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $(BUILD)/signoff_grade_$$grade.log 2>&1 || status=1; \
+	    $(MAKE) --no-print-directory GRADE=$$grade $$target > $(BUILD)/signoff_grade_$$grade.log 2>&1 || status=1; \
 	  fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \

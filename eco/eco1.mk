@@ -6,7 +6,7 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_OUT := $(BUILD)/dte_top_eco1
 
 .PHONY: eco1-src synth-eco1 eco1-registers eco1-layout views-eco1 picture-eco1 bench-eco1 bench-starts-eco1 \
-        own-checks-eco1 signoff-eco1 signoff-function-eco1 eco1-frozen eco1-frozen-check
+        own-checks-eco1 signoff-eco1 signoff-eco1-grade signoff-function-eco1 eco1-frozen eco1-frozen-check
 
 # Copy the frozen sources and apply the patch
 # The copy is redone whenever the released sources or the patch change.
@@ -146,7 +146,8 @@ bench-starts-eco1: bench-eco1
 ECO1_MEASURE = MEASURE_OUT=$(BUILD)/own_checks_eco1 MEASURE_TOP_NETLIST=$(ECO1_OUT)/6_final.v \
   MEASURE_TOP_SPEF=$(ECO1_OUT)/views/dte_top_CORNER.spef VIEWS_CHECK_TOP_VIEWS=$(ECO1_OUT)/views \
   XCHECK_DESIGN=designs/dte_top_eco1.json XCHECK_SYNTH_NETLIST=$(ECO1_OUT)/synth.v \
-  BENCH_FILES="$(ECO1_BENCH_FILES)" OWN_CHECKS="$(filter-out check-floorplan,$(OWN_CHECKS))"
+  BENCH_FILES="$(ECO1_BENCH_FILES)" OWN_CHECKS="$(filter-out check-floorplan,$(OWN_CHECKS))" \
+  OWN_CHECKS_LABEL="the ECO 1 top"
 
 own-checks-eco1: eco1-src designs $(ECO1_OUT)/views/dte_top.lef
 	$(MAKE) --no-print-directory GRADE=1100 $(ECO1_MEASURE) own-checks
@@ -175,3 +176,15 @@ $(ECO1_OUT)/eco1_region.png: $(ECO1_OUT)/6_final.def $(TOP_FLOW)/eco1_picture.tc
 signoff-function-eco1: designs eco1-src
 	signoff run signoff/dte_top_eco1.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff_function_dte_top_eco1
+
+# Sign-off of the ECO top with its own checks beside it, as a grade of make signoff
+signoff-eco1-grade: designs eco1-src $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/views/dte_top.lef
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-eco1 > $(BUILD)/own_checks_eco1.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory eco1-frozen-check || status=1; \
+	signoff run signoff/dte_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/own_checks_eco1.log; \
+	if [ $$status = 0 ]; then echo "grade eco1: sign-off and own checks passed"; \
+	else echo "grade eco1: a sign-off run or an own check failed"; fi; \
+	exit $$status

@@ -47,16 +47,17 @@ measures:
 # the target fails if any did.
 GRADE_PERIOD_NS := $(if $(GRADE_SUFFIX),0.833,0.909)
 OWN_CHECKS := $(MEASURES) check-floorplan launch-to-beat-grade port-budgets views-check
+OWN_CHECKS_LABEL ?= grade $(GRADE)
 
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  echo "== own check $$check of grade $(GRADE)"; \
+	  echo "== own check $$check of $(OWN_CHECKS_LABEL)"; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then \
 	    echo "own checks: $$check PASS"; else echo "own checks: $$check FAIL"; failed="$$failed $$check"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks of grade $(GRADE) failed:$$failed"; exit 1; fi; \
-	echo "own checks of grade $(GRADE) passed"
+	if [ -n "$$failed" ]; then echo "own checks of $(OWN_CHECKS_LABEL) failed:$$failed"; exit 1; fi; \
+	echo "own checks of $(OWN_CHECKS_LABEL) passed"
 
 # Launch to first beat at the grade's period, in a bench folder of its own
 launch-to-beat-grade:
