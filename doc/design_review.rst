@@ -282,8 +282,11 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
        cells can be legalized only once the fill is removed, and each
        removed filler counts as a removed start cell, so the frozen
        placement check fails when only the swept gates are excepted.
-     - The ``[frozen]`` table of ``dte_top_eco1`` excepts the kit's filler
-       cells, with the reason, beside the swept gates.
+     - The ``[frozen]`` table of ``dte_top_eco1`` excepts the swept gates
+       with the reason. The kit's filler cells were listed too, but sign-off's
+       frozen check leaves fill out of its comparison and failed on an
+       exception that matched no change (run eco1-signoff-1), so they are not
+       listed, and the table's comment gives the reason.
      - sign-off's ``frozen`` check of ``dte_top_eco1`` in run release-1.3
    * - DR-22
      - medium
@@ -311,4 +314,4 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
 .. |windows| replace:: ``test=windows``
 .. |hazards| replace:: ``test=hazards``
 .. |cases| replace:: ``test=cases``
-.. |refresh_cycle| replace:: ``test=refresh_cycle``
+.. |refresh_cycle| replace:: ``test=refresh_cycle`` (also run inside ``test=refresh`` in the ECO 1 build)

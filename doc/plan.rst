@@ -1237,16 +1237,19 @@ Sign-off of the ECO top
 specification's limits of the ECO top, which are the top's limits with the
 die width and height of release 1.0 as goals. Its synthesized netlist is that
 of the patched RTL. Its ``[frozen]`` table starts from the release top's
-final DEF and keeps ports, pins, pin order, outline and placement. Two kinds
-of cell are excepted, each with its reason in the table:
+final DEF and keeps ports, pins, pin order, outline and placement. The gates
+that the sweep removed are excepted, with the reason in the table, because
+their function now lies in the copied cones and their removal is the change
+itself. The list is written by the ECO run (``make eco1-frozen``) into
+``signoff/dte_top_eco1.swept.toml``, and ``make eco1-frozen-check`` fails
+when the committed list differs from the run's.
 
-* The gates that the sweep removed. Their function now lies in the copied
-  cones, so their removal is the change itself.
-* The kit's filler cells (``FILLER_ASAP7_75t_*`` and
-  ``FILLERxp5_ASAP7_75t_*``). The final DEF is filled, and the new cells can
-  be legalized only after the fill is removed, so each removed filler would
-  otherwise count as a removed start cell and fail the placement check (the
-  design review, DR-21).
+The kit's filler cells are not excepted. The final DEF is filled, and the new
+cells can be legalized only after the fill is removed, so the plan first
+listed the fillers as well (the design review, DR-21). Sign-off's frozen
+check leaves fill out of its comparison, though, and fails on an exception
+that matches no change, as run eco1-signoff-1 showed with ``FILLER_*``
+listed.
 
 The configuration also holds the ECO's own targets as goals: cells added,
 removed and moved, and nets rerouted, bounded from the counted cones and not

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Frozen-check exceptions of an ECO: the kit's fill and the gates it swept."""
+"""Frozen-check exceptions of an ECO: the gates it swept."""
 
 import argparse
 import json
@@ -19,12 +19,13 @@ def main():
     if not swept:
         sys.exit(f"eco_frozen: no swept gates in {args.swept}")
 
-    # Write the exceptions, fill first
+    # Write the exceptions
+    # Sign-off's frozen check leaves the kit's fill out, and fails on an
+    # exception that matches no change, so fill is not listed.
     lines = [
         "# Written by scripts/eco_frozen.py from the gates that the ECO swept (make eco1-frozen); do not edit",
         "[frozen]",
         "except = [",
-        '  "FILLER_*",',
     ]
     lines += [f"  {json.dumps(name)}," for name in swept]
     lines += ["]", ""]
@@ -42,7 +43,7 @@ def main():
         return 0
     with open(args.out, "w") as stream:
         stream.write(text)
-    print(f"eco_frozen: wrote {args.out} with {len(swept)} swept gates and the kit's fill")
+    print(f"eco_frozen: wrote {args.out} with {len(swept)} swept gates")
     return 0
 
 

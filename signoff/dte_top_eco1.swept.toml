@@ -1,7 +1,6 @@
 # Written by scripts/eco_frozen.py from the gates that the ECO swept (make eco1-frozen); do not edit
 [frozen]
 except = [
-  "FILLER_*",
   "_26658_",
   "_26802_",
   "_26803_",

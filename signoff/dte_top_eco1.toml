@@ -9,14 +9,15 @@ gds = "build/dte_top_eco1/6_final.gds"
 
 # The released top's routed layout is the start
 # Ports, pins, their order, the outline and every start cell's place are
-# kept. Fill is taken out before the new cells are legalized and put back
-# after routing, so the kit's filler cells are excepted (FILLER_*), and so
-# are the gates that the ECO swept because the changed registers no longer
-# read them, listed in the included file that the ECO run writes.
+# kept. The gates that the ECO swept, because the changed registers no
+# longer read them, are excepted in the included file that the ECO run
+# writes. Fill is taken out before the new cells are legalized and put back
+# after routing, but the check leaves the kit's fill out and fails on an
+# exception that matches no change, so the fill is not listed.
 [frozen]
 start = "build/dte_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "fill is removed before the new cells are legalized and refilled after routing; the swept gates drove only the old next-state logic of the changed registers"
+reason = "the swept gates drove only the old next-state logic of the changed registers, which now read the copied cones"
 
 # Modes
 [[mode]]
