@@ -117,7 +117,7 @@ $(ECO1_OUT)/views/dte_top.lef: $(ECO1_OUT)/stamps/views.inputs
 $(ECO1_OUT)/views/dte_top.lef: THREADS = 4
 
 # Picture of the ECO top
-picture-eco1: $(ECO1_OUT)/6_final.png $(ECO1_OUT)/eco1_region.png
+picture-eco1: $(ECO1_OUT)/6_final.png $(ECO1_OUT)/eco1_cells.png
 
 $(ECO1_OUT)/6_final.png: $(ECO1_OUT)/6_final.def $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ECO1_ENV) DEF=$(ECO1_OUT)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=0.5 \
@@ -166,12 +166,6 @@ eco1-frozen: $(ECO1_OUT)/5_eco.odb
 eco1-frozen-check: $(ECO1_OUT)/5_eco.odb
 	python3 scripts/eco_frozen.py $(ECO1_OUT)/eco/swept.txt --out $(ECO1_FROZEN) --check
 
-# Picture of the ECO region, the copied cells highlighted
-$(ECO1_OUT)/eco1_region.png: $(ECO1_OUT)/6_final.def $(TOP_FLOW)/eco1_picture.tcl
-	QT_QPA_PLATFORM=offscreen $(ECO1_ENV) DEF=$(ECO1_OUT)/6_final.def PICTURE=$@ \
-		openroad -no_init -no_splash -exit $(TOP_FLOW)/eco1_picture.tcl > $(ECO1_OUT)/logs/eco1_picture.log 2>&1
-	@grep "ECO region" $(ECO1_OUT)/logs/eco1_picture.log
-
 # Function checks of the ECO top on the patched copy
 signoff-function-eco1: designs eco1-src
 	signoff run signoff/dte_top_eco1.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
@@ -188,3 +182,11 @@ signoff-eco1-grade: designs eco1-src $(ECO1_OUT)/6_final.gds $(ECO1_OUT)/views/d
 	if [ $$status = 0 ]; then echo "grade eco1: sign-off and own checks passed"; \
 	else echo "grade eco1: a sign-off run or an own check failed"; fi; \
 	exit $$status
+
+# Picture of the ECO region: start cells grey, the ECO's new and resized cells red
+ECO1_PICTURE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PARTITION_LEF)
+
+$(ECO1_OUT)/eco1_cells.png: $(ECO1_RELEASE)/6_final.def $(ECO1_OUT)/6_final.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(ECO1_RELEASE)/6_final.def --final $(ECO1_OUT)/6_final.def \
+	  $(addprefix --lef ,$(ECO1_PICTURE_LEFS)) --out $@

@@ -17,6 +17,11 @@ set eco_hold_margin 8
 set eco_estimate_hold_margin $hold_margin
 set eco_setup_margin $setup_margin
 
+# Aim setup repair on extracted wires 10 ps past zero
+# Sign-off read a backdoor input path of run eco1-10 1.7 ps lower than the
+# flow's extraction.
+set eco_routed_setup_margin 10
+
 # Names in the database escape the brackets of register names
 proc db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -48,10 +53,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 puts "ECO: $fillers fill cells removed"
 
-# Remember every start cell's master and place
+# Remember every start cell's master and place, and the start nets
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
 }
 
 # Let repair use SLVT on the new cells
@@ -219,15 +228,30 @@ set stream [open $results/eco/swept.txt w]
 puts $stream [join [lsort $swept] \n]
 close $stream
 
-# Keep every start cell as it is
-# Repair can then only size and buffer the new cells and their nets, so no
-# start cell moves or changes its footprint.
+# Keep every start cell as it is, and the nets of the ports
+# Repair can then only size and buffer the new cells and the nets, so no
+# start cell moves or changes its footprint. The ports' nets are kept too,
+# because their buffers belong to the port budgets: run eco1-10 buffered the
+# input bd_req_data[60] on estimated wires and took 28 ps from its budget.
 foreach name [dict keys $before] {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setDoNotTouch 1
     }
 }
+set boundary_nets [dict create]
+foreach net [dict values $eco_nets] {
+    dict set boundary_nets [$net getName] 1
+}
+set kept_nets 0
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]] && ![dict exists $boundary_nets [$net getName]]
+        && [llength [$net getBTerms]] > 0 && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        $net setDoNotTouch 1
+        incr kept_nets
+    }
+}
+puts "ECO: $kept_nets port nets kept from repair"
 
 # Place the new cells among the locked start cells
 # Placement spreads them by wire length and congestion into the spine's free
@@ -265,13 +289,25 @@ proc check_start_places {step} {
     }
 }
 
-set locked [lock_start_cells]
+# Lock the start cells for every step from here to the end
+# Repair on estimated wires moved two start cells by a site in run eco1-14,
+# with cell moves turned off, so the cells stay locked through repair too.
+set start_locked [lock_start_cells]
+set locked {}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 check_start_places "global placement"
 detailed_placement
 check_start_places "legalization"
 unlock_cells $locked
 check_placement -verbose
+
+# Connect a pin to a net that repair must keep
+proc connect_kept {iterm net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+}
 
 # Clock each new register from the nearest ungated clk flop's leaf
 # Only flops that synthesis clocked from clk itself are taken, so no clock
@@ -306,7 +342,7 @@ foreach inst $new_flops {
         }
     }
     [$inst findITerm CLK] connect [lindex $best 2]
-    [$inst findITerm SE] connect [lindex $best 3]
+    connect_kept [$inst findITerm SE] [lindex $best 3]
     dict incr leaf_nets [[lindex $best 2] getName]
 }
 puts "ECO: new flops on [dict size $leaf_nets] clock leaf nets"
@@ -330,10 +366,11 @@ foreach inst $new_flops {
 }
 set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 $port_buffer setDoNotTouch 0
+[$buffer_input getNet] setDoNotTouch 0
 $buffer_input disconnect
 foreach entry $keyed {
     set inst [lindex $entry 0]
-    [$inst findITerm SI] connect $chain_net
+    connect_kept [$inst findITerm SI] $chain_net
     set chain_net [[$inst findITerm QN] getNet]
 }
 $buffer_input connect $chain_net
@@ -370,9 +407,12 @@ report_stage eco1_before_repair $reports
 # Repair slew, load and timing at the release's margins
 # Repair moves no cell, since a start cell must keep its place.
 repair_design
+check_start_places "design repair on estimated wires"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $eco_estimate_hold_margin -setup_margin 0 -skip_cell_moves -skip_placing_again
-check_start_places "repair on estimated wires"
+check_start_places "setup repair on estimated wires"
+repair_timing -hold -hold_margin $eco_estimate_hold_margin -setup_margin 0 -skip_cell_moves -skip_placing_again \
+    -skip_size_down
+check_start_places "hold repair on estimated wires"
 
 # Legalize what repair added
 set locked [lock_start_cells]
@@ -458,7 +498,7 @@ cone_slacks routed
 # Design repair is left to the first pass, because on routed wires it also
 # buffers every net over a partition against coupling, as the release found.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $eco_routed_setup_margin -skip_cell_moves -skip_placing_again
 check_start_places "setup repair on extracted wires"
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_cell_moves -skip_placing_again -skip_size_down
 check_start_places "hold repair on extracted wires"
@@ -513,6 +553,7 @@ cone_slacks after_repair
 report_stage eco1 $reports
 
 check_supply_pins
+unlock_cells $start_locked
 
 # Count what changed against the start
 set added 0
