@@ -1108,7 +1108,8 @@ their released layout. The DDR5-4800 grade keeps the content of release 1.2.
 The new logic lies inside ``u_checker`` and ``u_config`` in the spine. It is
 four refresh window counters of 11 bits, one per bank index, which count nCK
 two a DFI cycle like the other top checks, and the two 11-bit registers. That
-is 66 flops in the RTL and about 400 cells (estimate from the plan). Each
+is 66 flops in the RTL, and synthesis of the patched top gives 512 cells more
+than the release's (22,617 against 22,105). Each
 counter holds the end of its bank index's window, and a refresh inside a
 window keeps the later of the old and the new end, so a same-bank refresh
 never shortens an all-bank window (the design review, DR-19).
@@ -1167,14 +1168,37 @@ cones are counted before the ECO runs. The ECO's run record
 (``runs/eco1.rst``) gives the counts of changed registers and cone cells, and
 the goals set from them.
 
-From the RTL, the changed registers are expected to be the checker's
-violation registers and the ``access_rdata`` register of ``u_config``, beside
-the new flops. The violation registers sit behind every top check and
-``access_rdata`` behind the whole register read mux, so each cone comes to
-several hundred cells, well above the new logic itself (the design review,
-DR-22). The log's registers, its overflow count included, keep their
-next-state logic, because they see the new class only through the checker's
-registers.
+The comparison (``make eco1-registers``) finds 23 changed registers and 66
+new ones, and the cones of run eco1-15 are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Cells in each fan-in cone
+   * - ``u_checker`` ``violation_valid``, ``violation_class[3:0]``,
+       ``violation_group``, ``violation_bank`` and ``violation_more``
+     - 12
+     - 1,355 to 1,552
+   * - ``u_config.access_rdata[7:0]``
+     - 8
+     - 236 to 244
+   * - ``u_config.access_rdata[10:8]``
+     - 3
+     - 60 to 65
+   * - new: the four 11-bit windows and ``t_rfc`` and ``t_rfc_sb``
+     - 66
+     - shared with the above
+
+The 89 cones come to 2,756 cells in all, fed from 1,435 boundary nets, and
+the changed registers' cones in the release to 2,028 cells. The violation
+registers sit behind every top check and ``access_rdata`` behind the whole
+register read mux, so the copy is several times the new logic itself (the
+design review, DR-22). ``violation_class[4]`` keeps its next state, because
+class 30 and the REF_LATE default both set that bit. The log's registers,
+its overflow count included, keep their next-state logic, because they see
+the new class only through the checker's registers.
 
 Clocking and scan of the new flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1199,10 +1223,13 @@ Timing of the re-placed cones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The copied cones are placed again among locked cells, so their paths are not
-those of the release. After incremental routing they are repaired for hold
-and setup at the release's margins, those of the release top's own repair
-step. The run record gives the slack of the re-placed cones before
-and after repair.
+those of the release. They are repaired twice at the release's margins:
+on estimated wires after placement (setup 40 ps, hold 20 ps), and on
+extracted wires after routing (hold 8 ps, and setup 10 ps past zero, because
+sign-off read one input path of an earlier try 1.7 ps below the flow). Only
+the new cells and nets and the boundary nets are repaired, and the ports'
+nets are kept. In run eco1-15 the worst setup slack at the 89 cone ends went
+from -480.3 ps as placed to +10.5 ps, and hold stayed at +29.6 ps or more.
 
 Carrying the ECO
 ~~~~~~~~~~~~~~~~
