@@ -883,8 +883,10 @@ with ``make bench``, and in the simulator with ``make bench-sim``.
        reset lengths and at random ones, with ``T_RFC`` and ``T_RFC_SB`` read
        back and a core reset inside an open window
 
-In the ECO 1 build every released run keeps its checks. Run ``refresh``
-writes 4 to ``T_RFC`` and ``T_RFC_SB`` after ``T_REFI``, because it pays
+In the ECO 1 build every released run keeps its checks. Run ``refresh`` also
+runs the cases of ``refresh_cycle`` after its own, behind a core reset,
+because sign-off takes at most 12 runs. Its own part writes 4 to ``T_RFC``
+and ``T_RFC_SB`` after ``T_REFI``, because it pays
 refresh debt with refreshes as close as 4 nCK apart, and its log must hold
 its REF_LATE and RFM_LATE entries. In ``hazards``, ``cases`` and ``timing``
 the refreshes that fall inside a window are predicted by the model and logged

@@ -79,3 +79,14 @@ another check first (``reg_ack rose while the core was in reset``, cycle
 ``registers`` and exited 1 (``bench starts: 2 runs, 1 passed, 1 failed``);
 given a bench path that does not exist, it printed ``no bench`` and exited
 1.
+
+ECO 1 build
+-----------
+
+Run bench-starts-eco1-1 on 2026-12-22 (``make bench-starts-eco1
+BENCH_START_JOBS=6``) ran the 12 sign-off runs and ``refresh_cycle`` on the
+patched sources of ECO 1 (``eco/eco1.patch`` as of commit 039c844, where run
+``refresh`` also carries the ``refresh_cycle`` cases) in Verilator at 909 ps
+from random starts 4 to 13: 130 runs, 130 passed, 0 failed. The rows are in
+``runs/bench_starts_eco1.csv``. The DDR5-4800 grade has no ECO 1, so no run
+was made at 833 ps.

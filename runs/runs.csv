@@ -59,3 +59,9 @@ release-1.2,2026-12-22,95ea8ef,dte_bank_group,sign-off,41.7,0,15.1,0,0,19453,529
 release-1.2,2026-12-22,95ea8ef,dte_top,sign-off,13.3,0,18.5,0,0,22105,5692.3,same run: SIGNOFF PASS with 30 checks passed; record check equal to closing-2's figures; final DEF equal to release-1.1's; own checks of grade 1100 passed (flat SS +37.0 ps and FF hold +15.5 ps; insertion 513.2 ps and skew 83.4 ps at SS)
 release-1.2,2026-12-22,95ea8ef,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453,5152.3,same run: SIGNOFF PASS with 30 checks passed (gatesim 24 of 24); record check equal to g4800-signoff-1's figures; final DEF equal to release-1.1's
 release-1.2,2026-12-22,95ea8ef,dte_top_4800,sign-off,9.0,0,9.9,0,0,22105,5445.3,same run: SIGNOFF PASS with 31 checks passed (gatesim 24 of 24 and levels included); record check equal; final DEF equal to release-1.1's; own checks of grade 4800 passed (flat SS +45.4 ps and FF hold +8.5 ps; insertion 484.8 ps and skew 85.9 ps at SS)
+synth-eco1,2026-12-22,039c844,dte_top_eco1,synthesis,,,,,,22617,3516.4,synthesis of the ECO 1 patched top with the released settings; 7129 flops against the release's 7063; the register comparison with the released synthesis found 23 changed registers and 66 new ones; cones 2756 cells (runs/eco1.rst)
+eco1-3,2026-12-22,1db094c,dte_top_eco1,eco,,,,9280,20699,,,new cells at the centre of their connections and incremental routing without a full global route first: 1506 cells legalized over 12 rows away and detailed routing near 20000 violations after 8 iterations; stopped (runs/eco1.rst)
+eco1-10,2026-12-22,1db094c,dte_top_eco1,eco,1.5,0,18.9,0,0,38704,,routed clean with no start cell moved; cones +2.2 ps after two repair passes; repair had buffered input port nets far from the ECO
+eco1-signoff-1,2026-12-22,82066c8,dte_top_eco1,sign-off,-0.2,-0.2,,0,,22617,,"sign-off of eco1-10 with --record: frozen failed on FILLER_* (fill is not compared), slack failed on bd_req_data[60] by 0.2 ps; equiv, bench, design, crossings, coverage, mutants, gatesim, routing, ir, lvs and the timing checks passed; stopped before its end when eco1-15 replaced the layout"
+eco1-15,2026-12-22,e7d4e34,dte_top_eco1,eco,10.5,0,18.9,0,0,39070,,ECO on the release top's final database: 3373 cells added and 958 removed against the start and none moved; 5179 nets routed again; cones +10.5 ps; insertion 513.8 ps to the worst flop (runs/eco1.rst)
+bench-starts-eco1-1,2026-12-22,039c844,dte_top_eco1,bench,,,,,,,,every sign-off run and refresh_cycle on the patched sources from random starts 4 to 13 at 909 ps: 130 runs passed (runs/bench_starts_eco1.csv)

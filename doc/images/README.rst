@@ -13,3 +13,8 @@ commit 9e505ba. Both come from OpenROAD reading the DEF of the stage.
 layout g4800-5 of commit bba74ff, made by ``make GRADE=4800 picture-top``
 from the grade's final DEF, at half the resolution and without the power
 grid, like ``dte_top_routed.png`` of release 1.0.
+
+``dte_top_eco1_cells.png`` is the spine of the ECO 1 top after run eco1-15,
+made by ``make picture-eco1`` (``scripts/eco_picture.py``, KLayout) from the
+release top's and the ECO top's final DEF files: start cells grey, the cells
+that the ECO added or changed red, partitions blue, fill left out.
