@@ -185,3 +185,32 @@ Tries before eco1-15
      - repair on estimated wires moved two start cells by a site, with cell
        moves turned off
      - start cells locked through every step from placement to the end
+
+Sign-off run eco1-signoff-2
+---------------------------
+
+On 2026-12-22 the release top and partition were built again from commit
+b7940b2 with an empty ``build/`` (final DEF files equal to release 1.2's by
+SHA-256), the ECO stage ran again on them (``make eco1-layout views-eco1``;
+``make eco1-frozen-check`` found the same 958 swept gates), the partition's
+full sign-off passed (29 checks), and ``signoff run
+signoff/dte_top_eco1.toml -j 6 --record`` on the ECO top read:
+
+- SIGNOFF FAIL: 29 checks passed (lock, frozen, equiv, bench, gatesim,
+  mutants, coverage, lvs, drc, levels and the timing checks among them);
+  ``goals`` failed on one item, ``nets_rerouted`` 7,668 against at most
+  5,321. The other goals (cells added, removed and moved) passed. The goal
+  was set from the flow's own count of 5,179 nets routed again; why
+  sign-off counts more has not been read. The item is in
+  ``signoff/pending``.
+- Figures written to ``runs/signoff.csv``: setup slack +12.3 ps at SS,
+  hold +18.4 ps, power 514.3 mW, cell area 5,926.4 um2, 36,590 timed
+  endpoints.
+
+The project's own checks of the ECO top (``make own-checks-eco1``), run
+beside it, failed at the port budgets: ``cfg_rdata`` needs 46.0 ps more
+than its budget (8.0 ps in the release, a listed overrun), where the ECO
+re-placed the configuration master's read-data cone; ``scan_out*`` (47.0 ps)
+and ``scan_in*`` (17.0 ps) are the release's listed overruns. The new
+``cfg_rdata`` figure is a miss of the ECO top and is open. The other own
+checks' results are in the run's log and were not all read.

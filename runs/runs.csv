@@ -65,3 +65,4 @@ eco1-10,2026-12-22,1db094c,dte_top_eco1,eco,1.5,0,18.9,0,0,38704,,routed clean w
 eco1-signoff-1,2026-12-22,82066c8,dte_top_eco1,sign-off,-0.2,-0.2,,0,,22617,,"sign-off of eco1-10 with --record: frozen failed on FILLER_* (fill is not compared), slack failed on bd_req_data[60] by 0.2 ps; equiv, bench, design, crossings, coverage, mutants, gatesim, routing, ir, lvs and the timing checks passed; stopped before its end when eco1-15 replaced the layout"
 eco1-15,2026-12-22,e7d4e34,dte_top_eco1,eco,10.5,0,18.9,0,0,39070,,ECO on the release top's final database: 3373 cells added and 958 removed against the start and none moved; 5179 nets routed again; cones +10.5 ps; insertion 513.8 ps to the worst flop (runs/eco1.rst)
 bench-starts-eco1-1,2026-12-22,039c844,dte_top_eco1,bench,,,,,,,,every sign-off run and refresh_cycle on the patched sources from random starts 4 to 13 at 909 ps: 130 runs passed (runs/bench_starts_eco1.csv)
+eco1-signoff-2,2026-12-22,b7940b2,dte_top_eco1,sign-off,12.3,0,18.4,0,0,22617,5926.4,"sign-off of the ECO top rebuilt from b7940b2 (final DEF equal to eco1-15's run; release top and partition DEF equal to release 1.2's), with --record: SIGNOFF FAIL, 29 checks passed and goals failed on nets_rerouted (7668 against 5321, now in signoff/pending); own checks beside it failed port-budgets: cfg_rdata 46.0 ps over its budget (8.0 in the release), scan_out* 47.0 and scan_in* 17.0"

@@ -69,3 +69,21 @@ dte_top_4800,setup_slack_ns,0.009035
 dte_top_4800,synth_cells,22105
 dte_top_4800,timed_endpoints,36326
 dte_top_4800,wire_length_um,1.01668e+06
+dte_top_eco1,bench_burst_interval_cycles,4
+dte_top_eco1,bench_burst_interval_cycles_mixed,4
+dte_top_eco1,bench_burst_interval_cycles_read,4
+dte_top_eco1,bench_burst_interval_cycles_write,4
+dte_top_eco1,cell_area_um2,5926.42
+dte_top_eco1,core_area_um2,38407.4
+dte_top_eco1,die_area_um2,231158
+dte_top_eco1,die_aspect,2.1165
+dte_top_eco1,excepted_endpoints,340
+dte_top_eco1,exceptions,16
+dte_top_eco1,hold_slack_ns,0.018446
+dte_top_eco1,max_delays_ns,0.909
+dte_top_eco1,period_ns,0.909
+dte_top_eco1,power_mw,514.261
+dte_top_eco1,setup_slack_ns,0.012251
+dte_top_eco1,synth_cells,22617
+dte_top_eco1,timed_endpoints,36590
+dte_top_eco1,wire_length_um,1.02913e+06

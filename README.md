@@ -30,6 +30,17 @@ with nothing in `signoff/pending`. Both grades are signed off. The project's
 own checks passed for both grades in the same run. The release section below
 names what backs each figure and what is open.
 
+ECO 1, the refresh cycle time check (registers `T_RFC` and `T_RFC_SB`,
+class `T_RFC`), is carried as `eco/eco1.patch` on copies of the frozen
+sources and applied by one scripted stage to the 1,100 MHz top's routed
+database (`make eco1-layout`, top `dte_top_eco1`; design specification,
+section ECO 1). It is not released: its sign-off, run eco1-signoff-2, read
+SIGNOFF FAIL with 29 checks passing and one goal missed (`nets_rerouted`,
+7,668 against 5,321, listed in `signoff/pending`), and its own checks miss
+the `cfg_rdata` port budget by 46.0 ps (`runs/eco1.rst`). Release 1.3, the
+ECO top with the four released levels from one `make signoff`, has not been
+run.
+
 ## Targets and results
 
 Every figure below comes from run release-1.2: one `make signoff
