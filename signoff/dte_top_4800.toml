@@ -70,7 +70,7 @@ reason = "the four-phase request and its completion each cross through a two-flo
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.held_write*", "u_bridge.held_addr*", "u_bridge.held_wdata*", "u_bridge.held_rdata*"]
-reason = "the access fields and the read word stay held while the synchronised request or completion that enables their capture crosses"
+reason = "the access fields and the read word stay held while the synchronised request or completion that enables their capture crosses; a raised completion and its read word are kept through a core reset until the register side drops its request, and the request synchroniser has no reset"
 
 # Outline, pins and pin order of the 1,100 MHz grade's layout, so that the
 # grade drops into the chip floorplan and the PHY's DFI pin order is unchanged
