@@ -328,6 +328,12 @@ tCCD is checked at the top only. REF_LATE: every T_REFI nCK each bank index
 owes one more refresh; REFab pays one for all, REFsb one for its bank index;
 an entry is logged when a debt goes from REF_POSTPONE to REF_POSTPONE + 1.
 Debts stay within 0 to 15, and a refresh with no debt is not credited.
+Debts grow in steps. The first step after a core reset is due T_REFI - 6 nCK
+after the first nCK of DFI cycle *E* + 6, and each later one T_REFI nCK after
+the one before. A step falls in the first DFI cycle that starts at or after
+the nCK at which it is due, after the refreshes of that cycle. A write to
+T_REFI does not restart the count, and the steps after a write of a value at
+or below the nCK counted since the last step was due are not defined.
 RFM_LATE: each ACT adds one to its bank's count (up to 255), REFab and REFsb
 take RAA_REF_DEC off (not below zero), RFMab and RFMsb clear it; an entry is
 logged when an ACT takes a count from RAA_MMT to RAA_MMT + 1. PRE of a closed
@@ -390,7 +396,9 @@ Live read and write on one bank
 
 Only an illegal sequence can bring a live read and a live write word to one
 bank in one cycle. The read takes the SRAM, the write word is lost, and the
-partition logs RW_COLLISION.
+partition logs RW_COLLISION. This holds for every ``wr_valid`` word that
+meets a live read, also one that hits no window or belongs to a WR to a
+closed bank.
 
 Backdoor
 --------
@@ -415,16 +423,18 @@ live read or write, so it never moves a live return. A bank counts as busy
 for every word of a launched read, fill words included, and for every
 ``wr_valid`` word of a write queued to it, even one that hits no window.
 Accesses to one SRAM word take effect in the order of their SRAM edges. A
-live read word is read at edge L + *k* for a launch at edge L, where the first
-beat leaves at edge L + 7; a live write word is written 6 edges after the
-edge that samples its first phase. A backdoor request that transfers at edge
-*b* while no other backdoor request is outstanding reaches the SRAM at edge
-*b* + 6 when its bank is free then, and at the first free edge after
-otherwise. With other requests outstanding it reaches the SRAM later, after
-those ahead of it, and the order against a live access to the same word from
-edge *b* + 6 on is free: the backdoor read returns either version, and the
-word ends with either write. A backdoor access and a live access that would
-share an edge do not: the live one goes first.
+live read reads its transfer word *k* at edge L + *k*, where
+L = (*t* + CL) / 2 - 8 for a RD with nCK *t*, so the DFI output register
+loads the first beat at edge L + 7, one edge before its DFI cycle. A live
+write word is written 6 edges after the edge that samples its first phase. A
+backdoor request that transfers at edge *b* while no other backdoor request
+is outstanding reaches the SRAM at edge *b* + 6 when its bank is free then,
+and at the first free edge after otherwise. With other requests outstanding
+it reaches the SRAM later, after those ahead of it, and the order against a
+live access to the same word from edge *b* + 6 on is free: the backdoor read
+returns either version, and the word ends with either write. A backdoor
+access and a live access that would share an edge do not: the live one goes
+first.
 
 Register port
 -------------
@@ -433,7 +443,11 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable; the block raises ``reg_ack`` when the access is done,
 with ``reg_rdata`` valid while ``reg_ack`` is high and zero while it is low. The host then drops
 ``reg_req`` and the block drops ``reg_ack``. A new request may start once
-``reg_ack`` is low. Registers are read and written in the ``clk`` domain.
+``reg_ack`` is low. Registers are read and written in the ``clk`` domain,
+and a write takes effect there before ``reg_ack`` rises. A command decoded
+while the access is in flight sees the old or the new value. FILL_DATA and
+FILL_ECC take effect word by word, so a fill read in flight can return the
+old pattern in its first words and the new one in the rest.
 
 .. list-table:: Register map (word addresses)
    :header-rows: 1
@@ -449,7 +463,9 @@ with ``reg_rdata`` valid while ``reg_ack`` is high and zero while it is low. The
    * - 0x001
      - CONTROL
      - 0
-     - write bit 0 = 1 to clear the violation log and its overflow count
+     - write bit 0 = 1 to clear the violation log and its overflow count.
+       Violations already held in the sources or pending in the partitions
+       are kept and logged after the clear
    * - 0x004
      - PHY_WR_OFFSET
      - 0
@@ -527,7 +543,8 @@ with ``reg_rdata`` valid while ``reg_ack`` is high and zero while it is low. The
    * - 0x100
      - T_RCD
      - 36
-     - partition register, written to all bank groups; reads give group 0's
+     - [7:0] nCK. Partition registers (0x100 to 0x107) are written to all
+       bank groups, and reads give group 0's
    * - 0x101
      - T_RP
      - 36
@@ -563,20 +580,23 @@ with ``reg_rdata`` valid while ``reg_ack`` is high and zero while it is low. The
 
 Window entry fields: field 0 = {valid[31], mode[30:29], row[17:0]}, field 1 =
 {first_slot[21:16], length[14:8], first_column[6:0]}, field 2 = lane mask
-[31:0], field 3 = {beat_mask[23:8], lane mask [39:32] in [7:0]}. An entry
+[31:0], field 3 = {beat_mask[23:8], lane mask [39:32] in [7:0]}. Mode 0 is
+off, 1 injects every read, 2 injects the next read, and 3 acts as 1. An entry
 index at or above ``WINDOW_DEPTH`` reads zero and ignores writes, as does every
-unlisted address.
+unlisted address. Bits outside the listed fields read zero (LOG_STATUS
+[15:4], for example), and so do CONTROL and LOG_POP.
 
 Violation log
 -------------
 
 The log holds 8 entries, oldest first. Each source (the top's checker, write
-path and scheduler, and each partition) holds one pending violation; the log
-takes one a cycle, the top's sources first, then bank groups 0 to 7. A new
-violation is held when the log is not full in its cycle and its source's
-holding register is empty or passes its violation to the log in that cycle.
-Otherwise it is not logged and adds one to the overflow count. Held
-violations wait for room while the log is full. Inside a partition, each
+path and scheduler, and each partition) holds one violation for the log. In
+each cycle the log takes every held violation that it has room for, the top's
+sources first, then bank groups 0 to 7. A new violation is lost only when the
+log has no room for it: when the log is full in its cycle, or when its source
+still holds a violation that the log had no room for. A lost violation is not
+logged and adds one to the overflow count. Held violations wait for room
+while the log is full. Inside a partition, each
 (bank, class) pair has one pending bit. A failed rule sets its bit; the
 partition reports one pending violation a cycle, lowest bank first and then
 lowest class code, and clears that bit. A rule that fails while its bit is
@@ -584,12 +604,14 @@ still pending (for example the same rule on both command lanes in one cycle)
 is reported as code LOST, which adds one to the overflow count and is not
 logged. The timestamp of an entry is the DFI cycle count at which the log
 takes it, counted from 0 at edge *E* + 6 after the core reset, so it trails
-the command by the pipeline and by any wait behind other sources. Within one
+the command by the pipeline and by any wait for room. Within one
 top source, when several violations arise in one cycle, the one of the
 earliest command is held and the rest add to the overflow count. Entries of
-top violations carry the command's bank group and bank; entries that have no
-bank (MRW, MRR, WR_DATA_STRAY, CL_UNSUPPORTED, REF_LATE) carry bank group 0
-and bank 0, except that REF_LATE carries the lowest late bank index.
+top violations carry the command's bank group and bank. Entries that have no
+bank (MRW, MRR, WR_DATA_STRAY, CL_UNSUPPORTED) carry bank group 0 and bank 0.
+REF_LATE carries bank group 0 and the lowest bank index whose debt went from
+REF_POSTPONE to REF_POSTPONE + 1 in that step. A BAD_COMMAND of an unknown
+code carries CA[10:8] and CA[7:6] of its nCK as bank group and bank.
 
 Codes 1 to 10 come from the partitions and codes 16 and above from the top.
 
@@ -658,18 +680,26 @@ nCK lies in DFI cycles sampled before edge *E* + 6 are ignored, and those from
 edge *E* + 6 on are executed. ``bd_req_ready`` is low until edge *E* + 6 and
 no response is given for requests from before the reset. ``dfi_rddata_valid``
 is low throughout the reset. Every register returns to its reset value, the
-log empties, and all banks are closed.
+log empties, and all banks are closed. The assertion of ``rst_n`` acts on the
+outputs at the first ``clk`` edge after it, so the ``bd_req_ready``,
+``bd_rsp_valid`` and ``dfi_rddata_valid`` loaded before it are still sampled
+at that edge. A backdoor request that transfers at that edge is lost with the
+reset and gets no response.
 
 No new ``reg_ack`` is given while the core is in reset. A register access that
 is waiting for the ``clk`` domain, or in flight when ``rst_n`` falls, is
 performed after the core leaves reset, against the reset values, and then
 acknowledged. A write that the core had already performed before the reset is
 lost with the reset, and the same write may be performed again after it, so a
-write in flight when ``rst_n`` falls may or may not survive the reset. Write
-data phases sampled before edge *E* + 6 are ignored and not logged.
+write in flight when ``rst_n`` falls may or may not survive the reset. A
+read that the core had already performed before ``rst_n`` fell is acknowledged
+with the value from before the reset, so a read in flight when ``rst_n`` falls
+returns either that value or the reset value. Write data phases sampled before
+edge *E* + 6 are ignored and not logged.
 
 ``reg_rst_n`` resets only the register port's ``reg_clk`` side. ``reg_ack``
-stays low during the reset and a request is accepted from the third
+clears at the first ``reg_clk`` edge after ``reg_rst_n`` falls and stays low
+during the reset, and a request is accepted from the third
 ``reg_clk`` edge that samples ``reg_rst_n`` high. An access in flight is
 either completed in the ``clk`` domain or not performed; no ``reg_ack`` is
 given for it.

@@ -340,15 +340,16 @@ Clocking
      - both clock pins
      - every clock, with ``scan_en`` and ``test_mode`` at 1
 
-``clk`` runs from its pin on an M6 trunk with a non-default rule (double width
-and spacing) along the spine to the centre of the die. A balanced tree then
-drives the eight partition clock pins, which sit at the middle of each
-partition's spine edge, and the spine's register clusters. The DFI registers
-beside the pin take their clock from the same balanced tree and not straight
-from the pin, because the port budgets count from the mean clock arrival at
-the port registers. SRAM clock pins hang on the register tree inside the
-partition, not on a separate macro tree, to keep the read and write paths free
-of skew between macro and capture register.
+``clk`` runs from its pin on an M6 trunk with a non-default rule (0.16 um
+wide, five times the least width, and double spacing) along the spine to the
+centre of the die. A balanced tree then drives the eight partition clock
+pins, which sit at the middle of each partition's spine edge, and the spine's
+register clusters. The DFI registers beside the pin take their clock from the
+same balanced tree and not straight from the pin, because the port budgets
+count from the mean clock arrival at the port registers. SRAM clock pins hang
+on the register tree inside the partition, not on a separate macro tree, to
+keep the read and write paths free of skew between macro and capture
+register.
 
 The specification caps insertion at 590 ps from the ``clk`` pin to every flop
 and SRAM, at every corner and in all eight placements, so that the tester's
@@ -750,9 +751,9 @@ The models settled these rules, which the interface specification states:
 * The backdoor queue issues strictly in order from its head, at most once an
   edge, so a request behind a busy bank blocks those to other banks.
 * A live read and a live write word on one bank in one edge can only come
-  from illegal traffic (a RD 9 to 15 cycles after a WR to the same bank, since
-  no write-to-read turnaround is checked). The read wins, the write word is
-  lost and RW_COLLISION is logged.
+  from illegal traffic (a RD 10 to 16 cycles after a WR to the same bank at
+  PHY_WR_OFFSET 0, since no write-to-read turnaround is checked). The read
+  wins, the write word is lost and RW_COLLISION is logged.
 * Continuous illegal traffic can hold a backdoor access off without bound.
 
 Each counterexample is a testbench case: the collision, the longest legal
