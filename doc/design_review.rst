@@ -185,9 +185,13 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
        second is neither logged nor counted.
      - A pending bit per bank and rule in each partition, reported one a
        cycle, lowest bank then lowest class. A rule that fails again while
-       pending is reported as LOST and counted as overflow.
+       pending is reported as LOST and counted as overflow. The log takes
+       every held violation that it has room for in one cycle, so a source's
+       next report is refused only while the log has no room.
      - |cases|, PREab breaking tRAS on two banks, an ACT breaking tRP and
-       tRC, and rules on both lanes in one cycle
+       tRC, and rules on both lanes in one cycle. |log_hold|, three REF_OPEN
+       reports from two partitions, and a BAD_COMMAND with two stray write
+       phases in consecutive cycles, logged with no overflow
 
    * - DR-14
      - high
@@ -314,4 +318,5 @@ also runs at depths 4, 8 and 16 by ``make bench-depth``.
 .. |windows| replace:: ``test=windows``
 .. |hazards| replace:: ``test=hazards``
 .. |cases| replace:: ``test=cases``
+.. |log_hold| replace:: ``test=log_hold``
 .. |refresh_cycle| replace:: ``test=refresh_cycle`` (also run inside ``test=refresh`` in the ECO 1 build)
