@@ -25,6 +25,14 @@ if {![info exists eco_input_hold_extra]} {
     set eco_input_hold_extra 25
 }
 
+# Keep setup slack through the hold repair
+# Sign-off counts the input budgets from a later mean clock arrival than the
+# flow, so a hold buffer that takes a backdoor input's setup slack to zero
+# here leaves it short there. A grade's settings give the slack kept.
+if {![info exists eco_hold_setup_margin]} {
+    set eco_hold_setup_margin 0
+}
+
 # Time the routed design on extracted wires
 read_top_design $results/5_route.odb 1
 set block [ord::get_db_block]
@@ -97,15 +105,15 @@ if {$earliest ne [format %.4f [expr {-$eco_input_hold_extra}]]} {
     end_guards
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
 # Size and swap Vt where the hold buffers took setup slack
-# Only a grade that sets eco_setup_margin runs this step, and hold is repaired
+# Only settings that give eco_setup_margin run this step, and hold is repaired
 # again after it, because faster cells can shorten a hold path. The routing
 # below covers every cell that changed.
 if {[info exists eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 }
 set_input_delay {*}$core_reference -min 0 $core_inputs
 lassign [core_input_delays $results/5_eco_constraints.sdc] references earliest
@@ -114,6 +122,16 @@ if {$earliest ne {0.0000}} {
     end_guards
 }
 file delete $results/5_eco_constraints.sdc
+
+# Repair the test enables again on the extracted wires
+# Both are freed from case analysis, as at the tree. One layout of the
+# DDR5-4800 grade left a BUFx2 driving 40 scan enable pins, which the tree's
+# estimate had put under the margin and sign-off read at 374.8 ps of slew
+# against 320 ps.
+set test_enables [get_ports {scan_en test_mode}]
+unset_case_analysis $test_enables
+repair_design -slew_margin $enable_slew_margin
+set_case_analysis 0 $test_enables
 
 # Legalize only the new cells
 set locked {}

@@ -139,6 +139,16 @@ set hold_margin 20
 set setup_margin 40
 set enable_slew_margin 20
 
+# ECO
+# Keep 35 ps of setup through the ECO's hold repair, then size and swap Vt
+# back to 40 ps. With no slack kept, three hold buffers on
+# bd_req_data[152] took its setup to +9.3 ps in the flow and -11.7 ps at
+# sign-off, which counts the input budgets from a mean clock arrival about
+# 33 ps later.
+set eco_hold_setup_margin 35
+set eco_setup_margin 40
+set eco_setup_moves size,vt_swap
+
 # Global routing
 set route_adjustment 0.25
 set route_congestion_iterations 100

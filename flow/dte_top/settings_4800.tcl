@@ -22,11 +22,16 @@ set eco_setup_moves size,vt_swap,unbuffer
 # The response registers of the backdoor take bd_rsp_ready through a
 # 160-register enable tree, which the second layout of the grade left 17.8 ps
 # short, while their outputs to bd_rsp_* kept 64.6 ps. One buffer in front of
-# their clock pins on each leaf moves that slack to the input side. A BUFx4
-# there put them 50 ps after the mean of the top's flops, so a faster one is
-# used.
+# their clock pins on each leaf moves that slack to the input side. A
+# BUFx12f in SLVT gave 20 ps, which left the input 14.1 ps short in the flow
+# on the top with the mended violation log, and a BUFx12f in LVT 25 ps, which
+# sign-off read 4.9 ps short. A BUFx4f in LVT puts the outputs' slack to the
+# inputs' side too.
 set useful_skew_registers {u_backdoor.bd_rsp_data*}
-set useful_skew_buffer BUFx12f_ASAP7_75t_SL
+set useful_skew_buffer BUFx4f_ASAP7_75t_L
+
+# Keep 25 ps of setup through the ECO's hold repair
+set eco_hold_setup_margin 25
 
 # Add no hold margin at the core clock's inputs in the ECO
 # The 25 ps of 1,100 MHz put three hold buffers on each backdoor request input,
