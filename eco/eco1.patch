@@ -1,4 +1,3 @@
-diff -ruN a/rtl/common/dte_pkg.sv b/rtl/common/dte_pkg.sv
 --- a/rtl/common/dte_pkg.sv
 +++ b/rtl/common/dte_pkg.sv
 @@ -79,7 +79,8 @@
@@ -20,7 +19,6 @@ diff -ruN a/rtl/common/dte_pkg.sv b/rtl/common/dte_pkg.sv
    localparam logic [7:0] RESET_MR0 = 8'h14;
    localparam logic [31:0] RESET_FILL_DATA = 32'd0;
    localparam logic [7:0] RESET_FILL_ECC = 8'd0;
-diff -ruN a/rtl/top/dte_config_master.sv b/rtl/top/dte_config_master.sv
 --- a/rtl/top/dte_config_master.sv
 +++ b/rtl/top/dte_config_master.sv
 @@ -40,7 +40,9 @@
@@ -66,7 +64,6 @@ diff -ruN a/rtl/top/dte_config_master.sv b/rtl/top/dte_config_master.sv
        12'h020: top_data = log_status;
        12'h021: top_data = log_time;
        12'h022: top_data = log_info;
-diff -ruN a/rtl/top/dte_refresh_window.sv b/rtl/top/dte_refresh_window.sv
 --- a/rtl/top/dte_refresh_window.sv
 +++ b/rtl/top/dte_refresh_window.sv
 @@ -0,0 +1,93 @@
@@ -163,10 +160,9 @@ diff -ruN a/rtl/top/dte_refresh_window.sv b/rtl/top/dte_refresh_window.sv
 +  end
 +
 +endmodule
-diff -ruN a/rtl/top/dte_timing_checker.sv b/rtl/top/dte_timing_checker.sv
 --- a/rtl/top/dte_timing_checker.sv
 +++ b/rtl/top/dte_timing_checker.sv
-@@ -37,6 +37,8 @@
+@@ -39,6 +39,8 @@
    input  logic [3:0]  ref_postpone,
    input  logic [7:0]  raa_mmt,
    input  logic [7:0]  raa_ref_dec,
@@ -175,7 +171,7 @@ diff -ruN a/rtl/top/dte_timing_checker.sv b/rtl/top/dte_timing_checker.sv
  
    output logic        ccd_break,
  
-@@ -74,6 +76,8 @@
+@@ -76,6 +78,8 @@
    logic latency_break;
    logic auto_precharge_break;
    logic [4:0] long_class;
@@ -184,7 +180,7 @@ diff -ruN a/rtl/top/dte_timing_checker.sv b/rtl/top/dte_timing_checker.sv
  
    logic [7:0] activation_count [32];
    logic [7:0] act_count;
-@@ -134,6 +138,25 @@
+@@ -136,6 +140,25 @@
    assign latency_break = (long_mode_address == 8'd0) && (long_latency_code < 5'd5);
    assign auto_precharge_break = !long_auto_precharge_n;
  
@@ -210,7 +206,7 @@ diff -ruN a/rtl/top/dte_timing_checker.sv b/rtl/top/dte_timing_checker.sv
    assign ccd_break = (read_now || mode_read_now || write_now) && (ccd_s_break || ccd_l_break || ccd_l_wr_break);
  
    // Pick the lowest class of the two-cycle command
-@@ -148,6 +171,8 @@
+@@ -151,6 +174,8 @@
          long_class = VIOL_T_FAW;
        end else if (rfm_break) begin
          long_class = VIOL_RFM_LATE;
@@ -219,7 +215,7 @@ diff -ruN a/rtl/top/dte_timing_checker.sv b/rtl/top/dte_timing_checker.sv
        end
      end else if (read_now || write_now || mode_read_now) begin
        if (ccd_s_break) begin
-@@ -285,7 +310,8 @@
+@@ -288,7 +313,8 @@
          lane_group[lane] = (long_act || long_read || long_write) ? group : 3'd0;
          lane_bank[lane] = (long_act || long_read || long_write) ? bank : 2'd0;
        end else begin
@@ -229,7 +225,6 @@ diff -ruN a/rtl/top/dte_timing_checker.sv b/rtl/top/dte_timing_checker.sv
          lane_group[lane] = short_group[lane];
          lane_bank[lane] = short_bank[lane];
        end
-diff -ruN a/rtl/top/dte_top.sv b/rtl/top/dte_top.sv
 --- a/rtl/top/dte_top.sv
 +++ b/rtl/top/dte_top.sv
 @@ -133,6 +133,8 @@
@@ -241,7 +236,7 @@ diff -ruN a/rtl/top/dte_top.sv b/rtl/top/dte_top.sv
  
    logic [2:0]  top_viol_valid;
    logic [4:0]  top_viol_class [3];
-@@ -249,6 +251,8 @@
+@@ -251,6 +253,8 @@
      .ref_postpone(ref_postpone),
      .raa_mmt(raa_mmt),
      .raa_ref_dec(raa_ref_dec),
@@ -250,7 +245,7 @@ diff -ruN a/rtl/top/dte_top.sv b/rtl/top/dte_top.sv
      .ccd_break(ccd_break),
      .violation_valid(top_viol_valid[0]),
      .violation_class(top_viol_class[0]),
-@@ -434,7 +438,9 @@
+@@ -435,7 +439,9 @@
      .t_refi(t_refi),
      .ref_postpone(ref_postpone),
      .raa_mmt(raa_mmt),
@@ -261,7 +256,6 @@ diff -ruN a/rtl/top/dte_top.sv b/rtl/top/dte_top.sv
    );
  
    // Violation log
-diff -ruN a/model/dte_model.sv b/model/dte_model.sv
 --- a/model/dte_model.sv
 +++ b/model/dte_model.sv
 @@ -84,6 +84,7 @@
@@ -317,7 +311,7 @@ diff -ruN a/model/dte_model.sv b/model/dte_model.sv
        entry = new;
        entry.code = code;
        entry.group = group;
-@@ -456,6 +473,8 @@
+@@ -453,6 +470,8 @@
          if (raa_count[index] == int'(raa_mmt) + 1)
            code = lowest(code, VIOL_RFM_LATE);
        end
@@ -326,7 +320,7 @@ diff -ruN a/model/dte_model.sv b/model/dte_model.sv
        add_log(code, group, bank, cycle, 0);
        group_act[group] = t;
        act_history.push_back(t);
-@@ -655,6 +674,22 @@
+@@ -652,6 +671,22 @@
            refresh_debt[b]--;
      endfunction
  
@@ -349,7 +343,7 @@ diff -ruN a/model/dte_model.sv b/model/dte_model.sv
      function void do_rfm(bit single, int bank);
        for (int g = 0; g < BANK_GROUPS; g++)
          for (int b = 0; b < 4; b++)
-@@ -689,8 +724,14 @@
+@@ -686,8 +721,14 @@
              else
                precharge_group(t, cycle, g, 0, 3);
          end
@@ -366,7 +360,7 @@ diff -ruN a/model/dte_model.sv b/model/dte_model.sv
          5'b11111: ;
          default: add_log(VIOL_BAD_COMMAND, -1, -1, cycle, 0);
        endcase
-@@ -1056,6 +1097,8 @@
+@@ -1054,6 +1095,8 @@
          12'h00F: return {28'h0, ref_postpone};
          12'h010: return {24'h0, raa_mmt};
          12'h011: return {24'h0, raa_ref_dec};
@@ -375,7 +369,7 @@ diff -ruN a/model/dte_model.sv b/model/dte_model.sv
          12'h020: return {log_overflow[15:0], 12'h0, 4'(log_entries.size())};
          12'h100: return {24'h0, t_rcd};
          12'h101: return {24'h0, t_rp};
-@@ -1116,6 +1159,8 @@
+@@ -1114,6 +1157,8 @@
          12'h00F: ref_postpone = data[3:0];
          12'h010: raa_mmt = data[7:0];
          12'h011: raa_ref_dec = data[7:0];
@@ -384,10 +378,9 @@ diff -ruN a/model/dte_model.sv b/model/dte_model.sv
          12'h100: t_rcd = data[7:0];
          12'h101: t_rp = data[7:0];
          12'h102: t_ras = data[7:0];
-diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
 --- a/tb/dte_tb.sv
 +++ b/tb/dte_tb.sv
-@@ -184,6 +184,10 @@
+@@ -185,6 +185,10 @@
      multi_bank(t, 5'b00011, 1, bank);
    endfunction
  
@@ -398,7 +391,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
    typedef logic [39:0] beats_t [16];
  
    function automatic beats_t random_beats();
-@@ -645,6 +649,16 @@
+@@ -646,6 +650,16 @@
    longint log_delay_min = 1000;
    longint log_delay_max = -1000;
  
@@ -415,7 +408,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
    task automatic perform_check_log(string label);
      bit [31:0] status;
      bit [31:0] info;
-@@ -652,12 +666,16 @@
+@@ -653,12 +667,16 @@
      longint previous = -1;
      int count;
      int total = 0;
@@ -432,7 +425,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
        if (count != model.log_entries.size() || status[31:16] != model.log_overflow[15:0])
          fail($sformatf("%s: log holds %0d entries and overflow %0d, expected %0d and %0d:%s", label, count,
                         status[31:16], model.log_entries.size(), model.log_overflow, model.describe_log()));
-@@ -668,6 +686,10 @@
+@@ -669,6 +687,10 @@
          perform_register_access(0, 12'h022, 0, info);
          perform_register_access(0, 12'h021, 0, logged_at);
          index = model.match_log(info[4:0], info[7:5], info[9:8]);
@@ -443,7 +436,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
          $display("[cycle %0d] %s: log entry class %0d group %0d bank %0d at LOG_TIME %0d", cycle, label, info[4:0],
                   info[7:5], info[9:8], logged_at);
          if (index < 0)
-@@ -1002,8 +1024,8 @@
+@@ -1025,8 +1047,8 @@
  
    // Registers that the bench writes with a pattern and reads back
    bit [11:0] writable [] = '{12'h004, 12'h008, 12'h009, 12'h00A, 12'h00B, 12'h00C, 12'h00D, 12'h00E, 12'h00F,
@@ -454,7 +447,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
  
    // T_REFI and REF_POSTPONE first, behind a refresh hold-off. The sweep writes any value to
    // REF_POSTPONE, 0 included, and this run does not measure the phase of the refresh count, so the
-@@ -1040,7 +1062,7 @@
+@@ -1063,7 +1085,7 @@
    endtask
  
    task automatic run_registers();
@@ -463,7 +456,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
                                  12'h0FF, 12'h108, 12'h1FF, 12'h7FF};
      longint t;
      note("reset values");
-@@ -1058,6 +1080,10 @@
+@@ -1081,6 +1103,10 @@
          continue;
        register_write(writable[i], 32'hffff_ffff);
        register_check(writable[i]);
@@ -474,7 +467,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
        register_write(writable[i], (writable[i] == 12'h00E) ? $urandom | 32'h8000 : $urandom);
        register_check(writable[i]);
      end
-@@ -1082,6 +1108,8 @@
+@@ -1105,6 +1131,8 @@
      register_write(12'h00F, RESET_REF_POSTPONE);
      register_write(12'h010, RESET_RAA_MMT);
      register_write(12'h011, RESET_RAA_REF_DEC);
@@ -483,7 +476,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
      register_write(12'h100, RESET_T_RCD);
      register_write(12'h101, RESET_T_RP);
      register_write(12'h102, RESET_T_RAS);
-@@ -1958,6 +1986,11 @@
+@@ -2048,6 +2076,11 @@
      model.refresh_pause();
      register_write(12'h00F, 0);
      register_write(12'h00E, 800);
@@ -495,7 +488,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
      value = 0;
      for (int i = 0; i < 500 && value[3:0] == 0; i++) begin
        wait_cycles(20);
-@@ -2021,6 +2054,368 @@
+@@ -2111,6 +2144,368 @@
      rfm_sweep();
    endtask
  
@@ -864,7 +857,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
    task automatic run_resets();
      longint t;
      bit [31:0] value;
-@@ -2171,6 +2566,14 @@
+@@ -2355,6 +2750,14 @@
  
    task automatic run_test_mode();
      bit [31:0] pattern = 32'ha5c3_5a3c;
@@ -879,7 +872,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
      note("test_mode high and a register write to an unlisted address");
      @(negedge clk);
      test_mode <= 1;
-@@ -2179,9 +2582,13 @@
+@@ -2363,9 +2766,13 @@
      @(negedge clk);
      test_mode <= 0;
  
@@ -895,7 +888,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
      for (int index = 0; index < BANKS; index++)
        for (int entry = 0; entry < WINDOW_DEPTH; entry++)
          for (int field = 0; field < 4; field++)
-@@ -2636,7 +3043,8 @@
+@@ -2820,7 +3227,8 @@
      start_up();
      started = 1;
      if (!(test_name inside {"workload", "cl_backdoor", "registers", "timing", "writes", "windows", "hazards", "resets",
@@ -905,7 +898,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -2731,6 +3139,16 @@
+@@ -2915,6 +3323,16 @@
        @(posedge clk);
      if (test_name == "refresh") begin
        run_refresh();
@@ -922,7 +915,7 @@ diff -ruN a/tb/dte_tb.sv b/tb/dte_tb.sv
        finish_run();
      end
    end
-@@ -2770,5 +3188,14 @@
+@@ -2954,5 +3372,14 @@
        finish_run();
      end
    end
