@@ -476,7 +476,7 @@
      register_write(12'h100, RESET_T_RCD);
      register_write(12'h101, RESET_T_RP);
      register_write(12'h102, RESET_T_RAS);
-@@ -2048,6 +2076,11 @@
+@@ -2073,6 +2101,11 @@
      model.refresh_pause();
      register_write(12'h00F, 0);
      register_write(12'h00E, 800);
@@ -488,7 +488,7 @@
      value = 0;
      for (int i = 0; i < 500 && value[3:0] == 0; i++) begin
        wait_cycles(20);
-@@ -2111,6 +2144,368 @@
+@@ -2136,6 +2169,368 @@
      rfm_sweep();
    endtask
  
@@ -857,7 +857,7 @@
    task automatic run_resets();
      longint t;
      bit [31:0] value;
-@@ -2355,6 +2750,14 @@
+@@ -2380,6 +2775,14 @@
  
    task automatic run_test_mode();
      bit [31:0] pattern = 32'ha5c3_5a3c;
@@ -872,7 +872,7 @@
      note("test_mode high and a register write to an unlisted address");
      @(negedge clk);
      test_mode <= 1;
-@@ -2363,9 +2766,13 @@
+@@ -2388,9 +2791,13 @@
      @(negedge clk);
      test_mode <= 0;
  
@@ -888,7 +888,7 @@
      for (int index = 0; index < BANKS; index++)
        for (int entry = 0; entry < WINDOW_DEPTH; entry++)
          for (int field = 0; field < 4; field++)
-@@ -2820,7 +3227,8 @@
+@@ -2845,7 +3252,8 @@
      start_up();
      started = 1;
      if (!(test_name inside {"workload", "cl_backdoor", "registers", "timing", "writes", "windows", "hazards", "resets",
@@ -898,7 +898,7 @@
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -2915,6 +3323,16 @@
+@@ -2940,6 +3348,16 @@
        @(posedge clk);
      if (test_name == "refresh") begin
        run_refresh();
@@ -915,7 +915,7 @@
        finish_run();
      end
    end
-@@ -2954,5 +3372,14 @@
+@@ -2979,5 +3397,14 @@
        finish_run();
      end
    end
