@@ -903,10 +903,11 @@ with ``make bench``, and in the simulator with ``make bench-sim``.
      - write data timing and masks, and the window table at every entry
    * - ``hazards``, ``cases``, ``log_hold``
      - commands that share a cycle, bank or SRAM word, and the violation log
-       when it fills
+       when it fills and when several sources report in consecutive cycles
    * - ``resets``
-     - each reset alone in mid-traffic, and an access in the first cycle
-       after each reset ends
+     - each reset alone in mid-traffic, an access in the first cycle after
+       each reset ends, and a register read across 400 ps core resets started
+       every 250 ps around the core's completion of the read
    * - ``refresh_cycle`` (ECO 1 build)
      - every rule of section Refresh cycle time at the limit and one nCK
        under it, in both phases, for REFab, REFsb, RFMab and RFMsb, at the

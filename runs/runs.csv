@@ -66,3 +66,23 @@ eco1-signoff-1,2026-12-22,82066c8,dte_top_eco1,sign-off,-0.2,-0.2,,0,,22617,,"si
 eco1-15,2026-12-22,e7d4e34,dte_top_eco1,eco,10.5,0,18.9,0,0,39070,,ECO on the release top's final database: 3373 cells added and 958 removed against the start and none moved; 5179 nets routed again; cones +10.5 ps; insertion 513.8 ps to the worst flop (runs/eco1.rst)
 bench-starts-eco1-1,2026-12-22,039c844,dte_top_eco1,bench,,,,,,,,every sign-off run and refresh_cycle on the patched sources from random starts 4 to 13 at 909 ps: 130 runs passed (runs/bench_starts_eco1.csv)
 eco1-signoff-2,2026-12-22,b7940b2,dte_top_eco1,sign-off,12.3,0,18.4,0,0,22617,5926.4,"sign-off of the ECO top rebuilt from b7940b2 (final DEF equal to eco1-15's run; release top and partition DEF equal to release 1.2's), with --record: SIGNOFF FAIL, 29 checks passed and goals failed on nets_rerouted (7668 against 5321, now in signoff/pending); own checks beside it failed port-budgets: cfg_rdata 46.0 ps over its budget (8.0 in the release), scan_out* 47.0 and scan_in* 17.0"
+mend-1,2026-12-23,5ac069b,dte_top,layout,-40.1,-305.8,13.7,,,40209,,"top with the mended RTL at 1,100 MHz: missed from u_bridge.access_addr[2] through the register decode's clear into the violation log's entry clock gates, 24 stages (runs/mends.rst)"
+mend-1,2026-12-23,5ac069b,dte_top_4800,layout,17.4,0,10.3,,,38575,,"DDR5-4800 top with the mended RTL; 311.8 ps to the partition pins against 300 planned"
+mend-2,2026-12-23,e88acf8,dte_top,layout,-13.2,-13.2,18.4,,,40711,,"the log's clear registered (in the working tree, committed with mend-3's change in 6328f19): missed from u_log.count[3] through the room count chained over every source"
+mend-2,2026-12-23,e88acf8,dte_top_4800,layout,-10.9,-408.1,10.3,,,44496,,"as mend-2 at 1,100 MHz; missed on bd_rsp_ready into the response registers"
+mend-3,2026-12-23,6328f19,dte_top,layout,9.3,0,16.5,,,37308,,"log ranks from the holding registers alone; 22532 cells after synthesis; sign-off --only slack,electrical read -11.7 ps on bd_req_data[152] behind three hold buffers"
+mend-3,2026-12-23,6328f19,dte_top_4800,layout,-14.1,-1025.0,10.4,,,37831,,"missed on bd_rsp_ready behind the BUFx12f SLVT skew buffer"
+mend-4a,2026-12-23,6328f19,dte_top_4800,layout,-2.3,-13.9,10.4,,,44366,,"skew buffer BUFx12f RVT (a settings copy outside the tree)"
+mend-4b,2026-12-23,6328f19,dte_top_4800,layout,2.6,0,10.4,,,34644,,"skew buffer BUFx12f LVT; sign-off --only slack read -9.0 ps on bd_req_data[143]"
+mend-4c,2026-12-23,6328f19,dte_top,layout,9.4,0,16.5,,,37335,,"ECO sizing step at 40 ps; sign-off --only slack read -11.7 ps as mend-3"
+mend-4e,2026-12-23,6328f19,dte_top,layout,12.3,0,16.5,,,37216,,"mend-4c with 15 ps of ECO input hold margin; sign-off --only slack read -4.9 ps on bd_req_data[149]"
+mend-4f,2026-12-23,6328f19,dte_top,layout,13.3,0,16.5,,,37287,,"mend-4c with 25 ps of setup kept through the ECO hold repair; sign-off --only slack read +0.8 ps"
+mend-4h,2026-12-23,6328f19,dte_top_4800,layout,2.6,0,10.4,,,34586,,"mend-4b with 25 ps kept through the hold repair; sign-off --only slack read -4.9 ps on bd_rsp_ready"
+mend-4i,2026-12-23,6328f19,dte_top_4800,layout,-2.3,-13.6,10.4,,,44309,,"mend-4a with 25 ps kept through the hold repair"
+mend-4j,2026-12-23,6328f19,dte_top,layout,14.3,0,16.5,,,37257,,"mend-4c with 35 ps kept through the hold repair; sign-off --only slack read +3.7 ps"
+mend-4k,2026-12-23,6328f19,dte_top_4800,layout,2.5,0,10.1,,,34547,,"mend-4b with 35 ps kept through the hold repair; sign-off --only slack read -4.7 ps on bd_rsp_ready"
+mend-4l,2026-12-23,6328f19,dte_top_4800,layout,6.7,0,10.4,,,44141,,"skew buffer BUFx6f LVT, 25 ps kept; sign-off --only slack,electrical read -0.4 ps and failed electrical on scan enable slew"
+mend-4m,2026-12-23,6328f19,dte_top_4800,layout,17.3,0,10.0,,,44417,,"skew buffer BUFx4f LVT, 25 ps kept; sign-off --only slack,electrical read +5.9 ps and failed electrical: 113 scan enable pins over 320 ps of slew, worst 374.8 ps"
+mend-5,2026-12-23,2ba3500,dte_top,layout,5.5,0,16.5,0,0,37955,,"mend-4j's settings with the test enables repaired again in the ECO; sign-off --only slack,electrical passed at +3.0 ps setup and 17.1 ps hold; final DEF 18ff72ba...ac9c"
+mend-5,2026-12-23,2ba3500,dte_top_4800,layout,17.3,0,10.0,0,0,44429,,"mend-4m's settings with the test enables repaired again in the ECO; sign-off --only slack,electrical passed at +6.9 ps setup and 9.9 ps hold; final DEF c8bf96a1...2164"
+bench-starts-mend-1,2026-12-23,76891b3,dte_top,bench,,,,,,,,"every run on the RTL with the mends and their cases from random starts 1 to 8 at 909 and 833 ps: 192 of 192 passed; the three new cases failed on the sources before the mend (runs/mends.rst)"

@@ -37,20 +37,20 @@ dte_top,bench_burst_interval_cycles,4
 dte_top,bench_burst_interval_cycles_mixed,4
 dte_top,bench_burst_interval_cycles_read,4
 dte_top,bench_burst_interval_cycles_write,4
-dte_top,cell_area_um2,5692.28
+dte_top,cell_area_um2,5758.04
 dte_top,core_area_um2,38407.4
 dte_top,die_area_um2,231158
 dte_top,die_aspect,2.1165
-dte_top,excepted_endpoints,340
+dte_top,excepted_endpoints,332
 dte_top,exceptions,16
-dte_top,hold_slack_ns,0.01845
+dte_top,hold_slack_ns,0.017144
 dte_top,max_delays_ns,0.909
 dte_top,period_ns,0.909
-dte_top,power_mw,513.851
-dte_top,setup_slack_ns,0.013303
-dte_top,synth_cells,22105
-dte_top,timed_endpoints,36326
-dte_top,wire_length_um,1.013e+06
+dte_top,power_mw,512.879
+dte_top,setup_slack_ns,0.002975
+dte_top,synth_cells,22532
+dte_top,timed_endpoints,36330
+dte_top,wire_length_um,1.01593e+06
 dte_top_4800,bench_burst_interval_cycles,4
 dte_top_4800,bench_burst_interval_cycles_mixed,4
 dte_top_4800,bench_burst_interval_cycles_read,4

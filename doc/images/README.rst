@@ -9,10 +9,10 @@ routed views), made by ``make build/dte_top/3_place.png``
 image-bg`` (``flow/common/layout_image.tcl``) in the final partition run of
 commit 9e505ba. Both come from OpenROAD reading the DEF of the stage.
 
-``dte_top_4800_routed.png`` is the DDR5-4800 grade's top after routing, in
-layout g4800-5 of commit bba74ff, made by ``make GRADE=4800 picture-top``
-from the grade's final DEF, at half the resolution and without the power
-grid, like ``dte_top_routed.png`` of release 1.0.
+``dte_top_routed.png`` and ``dte_top_4800_routed.png`` are the two grades'
+tops after routing, in layout mend-5 of commit 2ba3500, made by ``make
+picture-top`` and ``make GRADE=4800 picture-top`` from each top's final DEF,
+at half the resolution and without the power grid.
 
 ``dte_top_eco1_cells.png`` is the spine of the ECO 1 top after run eco1-15,
 made by ``make picture-eco1`` (``scripts/eco_picture.py``, KLayout) from the
