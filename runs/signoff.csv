@@ -55,20 +55,20 @@ dte_top_4800,bench_burst_interval_cycles,4
 dte_top_4800,bench_burst_interval_cycles_mixed,4
 dte_top_4800,bench_burst_interval_cycles_read,4
 dte_top_4800,bench_burst_interval_cycles_write,4
-dte_top_4800,cell_area_um2,5445.29
+dte_top_4800,cell_area_um2,5951.42
 dte_top_4800,core_area_um2,38407.4
 dte_top_4800,die_area_um2,231158
 dte_top_4800,die_aspect,2.1165
-dte_top_4800,excepted_endpoints,340
+dte_top_4800,excepted_endpoints,332
 dte_top_4800,exceptions,16
-dte_top_4800,hold_slack_ns,0.009904
+dte_top_4800,hold_slack_ns,0.009853
 dte_top_4800,max_delays_ns,0.833
 dte_top_4800,period_ns,0.833
-dte_top_4800,power_mw,562.412
-dte_top_4800,setup_slack_ns,0.009035
-dte_top_4800,synth_cells,22105
-dte_top_4800,timed_endpoints,36326
-dte_top_4800,wire_length_um,1.01668e+06
+dte_top_4800,power_mw,563.31
+dte_top_4800,setup_slack_ns,0.006893
+dte_top_4800,synth_cells,22532
+dte_top_4800,timed_endpoints,36330
+dte_top_4800,wire_length_um,1.03341e+06
 dte_top_eco1,bench_burst_interval_cycles,4
 dte_top_eco1,bench_burst_interval_cycles_mixed,4
 dte_top_eco1,bench_burst_interval_cycles_read,4
