@@ -214,24 +214,25 @@ same insertion.
      - Measured
    * - arrival at the partitions' clock pins
      - 300 ps planned
-     - 282.7 to 294.4 ps (flow, extracted)
+     - 289.9 to 303.2 ps (flow, extracted)
    * - arrival at the top's own flops
      - 530 ps planned
-     - 482.6 to 513.2 ps
+     - 501.2 to 523.5 ps
    * - arrival at any flop or SRAM in the eight partitions
      - at most 590 ps (the specification's cap), 530 ps planned
-     - 429.8 to 493.5 ps
+     - 438.0 to 501.8 ps
    * - spread across the core's flops (skew)
      - at most 100 ps
-     - 83.4 ps (44.3 ps at FF)
+     - 85.5 ps (45.4 ps at FF)
 
 The budget splits into 300 ps from the pin to each partition's clock pin and
 230 ps inside the partition, and the top's own registers are balanced to the
-same figure. The measured figures are those of run closing-2, by the
-project's insertion script on flat timing of both levels with extracted
-parasitics, apart from the partition pins, which the flow's final report
-reads. At FF the worst arrival is 324.2 ps. Every share of the plan is met,
-and the cap holds with 76.8 ps to spare. The Liberty views carry the
+same figure. The measured figures are those of layout mend-5 (run
+own-mend-1100), by the project's insertion script on flat timing of both
+levels with extracted parasitics, apart from the partition pins, which the
+flow's final report reads. At FF the worst arrival is 331.7 ps. The
+partition pins of ``u_bg2`` and ``u_bg6`` exceed the plan's 300 ps share by
+3.2 ps, every other share is met, and the cap holds with 66.5 ps to spare. The Liberty views carry the
 insertion of each corner.
 
 ``reg_clk`` is asynchronous to ``clk`` and needs no balancing. In shift mode
@@ -368,13 +369,15 @@ off, so they set no need. The shift mode keeps 2.5 ns each way for every port.
 The revision is recorded in ``runs/`` with the partition's slack against it.
 
 The budgets above are those of the second revision, from the top of run
-closing-1. On the released layouts (run closing-2) the top needs more than
-the budget at three groups: ``scan_out*`` (585.9 ps against 539), ``scan_in*``
-(477.7 against 462) and ``cfg_rdata`` (624.0 against 616). The partition's
-own slack on each of them (108.3, 229.7 and 117.9 ps at SS) is larger than
-the overrun, and flat timing meets every path across the boundary. If you
-time a partition alone against these budgets, its slack on those groups
-overstates what the top leaves it by the overrun.
+closing-1. On layout mend-5 of the 1,100 MHz top (run own-mend-1100) the top
+needs more than the budget at six groups: ``cmd*`` (636.6 ps against 527),
+``cfg_*`` (555.3 against 524), ``bd_req_ready`` (546.7 against 496),
+``bd_rsp_*`` (725.8 against 655), ``cfg_rdata`` (659.8 against 616) and
+``scan_out*`` (650.6 against 539), and ``scan_in*`` needs 469.0 against 462.
+Flat timing meets every path across the boundary, the least by 15.4 ps at SS
+(``bd_rsp_data`` into the backdoor's response word). If you time a
+partition alone against these budgets, its slack on those groups overstates
+what the top leaves it by the overrun.
 
 Flat timing
 -----------
@@ -387,7 +390,7 @@ and the partition's SPEF once for each of ``u_bg0`` to ``u_bg7`` (with
 this for each corner and mode, and reports the worst paths that cross each
 partition's boundary.
 
-.. list-table:: Flat timing of the released layouts, functional mode (run closing-2, ps)
+.. list-table:: Flat timing of layout mend-5, functional mode (run own-mend-1100, ps)
    :header-rows: 1
 
    * - Corner
@@ -396,27 +399,26 @@ partition's boundary.
      - Worst setup across a boundary
      - Worst hold across a boundary
    * - SS
-     - 37.0
+     - 15.4
      - 38.0
-     - 119.2
-     - 106.2
+     - 15.4
+     - 106.3
    * - FF
-     - 201.6
+     - 187.0
      - 15.5
-     - 458.1
-     - 35.2
+     - 441.4
+     - 37.0
    * - TT
-     - 157.1
+     - 137.9
      - 26.2
-     - 351.2
-     - 61.9
+     - 296.7
+     - 65.9
 
-At SS and TT the worst setup path across a boundary runs from a partition's
-``viol_*`` output into the violation log's overflow counter, and at FF from
-its backdoor response into the backdoor's response word. The worst hold path
-at every corner runs from a partition's read data into the read crossbar. The flat timing record in
-``runs/`` compares these figures with each level's sign-off and with the port
-budgets.
+At every corner the worst setup path across a boundary runs from a
+partition's backdoor response into the backdoor's response word, and the
+worst hold path from a partition's read data into the read crossbar. The
+flat timing record in ``runs/`` compares release 1.2's figures with each
+level's sign-off and with the port budgets.
 
 Power
 -----

@@ -214,3 +214,15 @@ re-placed the configuration master's read-data cone; ``scan_out*`` (47.0 ps)
 and ``scan_in*`` (17.0 ps) are the release's listed overruns. The new
 ``cfg_rdata`` figure is a miss of the ECO top and is open. The other own
 checks' results are in the run's log and were not all read.
+
+ECO stage on the mended top (run eco1-16)
+-----------------------------------------
+
+Run eco1-16 applied the same patch to the mended sources and ran the ECO
+stage on layout mend-5's 1,100 MHz top (``runs/mends.rst``). The register
+comparison found the same 23 changed and 66 new registers, with 2,407 cone
+cells. The stage added 2,696 cells, swept 858 and moved none, and routed
+4,469 nets again by its own count. The re-placed cones read -497.8 ps before
+repair and +2.7 ps after it, and the ECO top's final report +0.9 ps of setup
+and 16.6 ps of hold. This ECO top has not been signed off, and its own checks
+have not run.

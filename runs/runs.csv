@@ -86,3 +86,10 @@ mend-4m,2026-12-23,6328f19,dte_top_4800,layout,17.3,0,10.0,,,44417,,"skew buffer
 mend-5,2026-12-23,2ba3500,dte_top,layout,5.5,0,16.5,0,0,37955,,"mend-4j's settings with the test enables repaired again in the ECO; sign-off --only slack,electrical passed at +3.0 ps setup and 17.1 ps hold; final DEF 18ff72ba...ac9c"
 mend-5,2026-12-23,2ba3500,dte_top_4800,layout,17.3,0,10.0,0,0,44429,,"mend-4m's settings with the test enables repaired again in the ECO; sign-off --only slack,electrical passed at +6.9 ps setup and 9.9 ps hold; final DEF c8bf96a1...2164"
 bench-starts-mend-1,2026-12-23,76891b3,dte_top,bench,,,,,,,,"every run on the RTL with the mends and their cases from random starts 1 to 8 at 909 and 833 ps: 192 of 192 passed; the three new cases failed on the sources before the mend (runs/mends.rst)"
+eco1-16,2026-12-23,2ba3500,dte_top_eco1,eco,0.9,0,16.6,0,0,39793,,"ECO 1 stage on layout mend-5's 1,100 MHz top from the patched mended sources: 23 changed and 66 new registers, 2407 cone cells; 2696 cells added, 858 removed (swept), none moved; 4469 nets routed again; cones -497.8 ps before repair and +2.7 ps after; not signed off"
+signoff-mend-bg-1100,2026-12-23,2ba3500,dte_bank_group,sign-off,41.7,0,15.1,0,0,19453,,"partition sign-off with --record on the rebuild for layout mend-5 (final DEF equal to release 1.2's): SIGNOFF PASS, 28 checks; recorded figures unchanged; testbench before 150e9b3"
+signoff-mend-bg-4800,2026-12-23,2ba3500,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,,,"DDR5-4800 partition sign-off with --record on the same rebuild (final DEF equal to release 1.2's): SIGNOFF PASS, 29 checks; recorded figures unchanged; testbench before 150e9b3"
+signoff-mend-1100,2026-12-23,55cffac,dte_top,sign-off,3.0,0,17.1,0,0,22532,5758.0,"sign-off of layout mend-5 with --record: SIGNOFF PASS, 29 checks; mutants 27 of 30 (survivor 15 in the log's entry fields, answered by 150e9b3) and 20 of 20; IR 1.861% VDD; power 512.9 mW"
+signoff-mend-4800,2026-12-23,55cffac,dte_top_4800,sign-off,6.9,0,9.9,0,0,22532,,"sign-off of layout mend-5 with --record: SIGNOFF PASS, 30 checks; mutants 27 of 30 and 20 of 20; IR 2.039% VDD; power 563.3 mW"
+own-mend-1100,2026-12-23,55cffac,dte_top,own checks,15.4,0,15.5,,,37955,,"own checks of layout mend-5: every one passed but port-budgets, which failed on six groups over their budget (cmd* 109.6 ps, scan_out* 111.6, bd_rsp_* 70.8, bd_req_ready 50.7, cfg_rdata 43.8, cfg_* 31.3); flat setup and hold are the SS and FF figures; insertion 523.5 ps, skew 85.5 ps"
+own-mend-4800,2026-12-23,55cffac,dte_top_4800,own checks,33.3,0,5.5,,,44429,,"own checks of layout mend-5 at 833 ps: every one passed but port-budgets, which failed on bd_req_* 3.2 ps over its budget; insertion 522.4 ps, skew 94.4 ps, SLVT 21.93% of the top and 11.50% of the design"
