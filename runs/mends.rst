@@ -176,3 +176,75 @@ Final DEF files of mend-5: ``dte_top`` ``18ff72ba...ac9c``, ``dte_top_4800``
 
 The tries that the table leaves out (mend-4a, 4c, 4h, 4i, 4k and 4l) are
 listed in ``runs/runs.csv``.
+
+Sign-off
+--------
+
+The partitions' sign-off runs signoff-mend-bg-1100 and signoff-mend-bg-4800
+(``--record``) passed, 28 and 29 checks, with their recorded figures
+unchanged. The tops' runs signoff-mend-1100 and signoff-mend-4800
+(``--record``, commit 55cffac) passed, 29 and 30 checks, with 27 of 30
+mutants caught at each grade. Survivor 15 inverted group bit 1 of partition
+4's violation on its way into log entry 6; no run wrote a violation of that
+group into that entry. Run ``log_hold`` now has all eight partitions report
+in one cycle at each of the eight tail positions (commit 150e9b3), and that
+case fails with the mutant put in by hand. The tops' sign-off then ran again
+on that testbench, without ``--record``, so that its record check compares
+the figures (runs signoff-mend-1100-2 and signoff-mend-4800-2).
+
+signoff-mend-1100-2, ``dte_top``::
+
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS dte_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It caught 28 of 30 mutants (survivors 6 and 17, release 1.2's known pair)
+and 20 of 20 in control logic.
+
+Own checks
+----------
+
+``make own-checks`` on the same build passed at both grades apart from the
+port budgets (runs own-mend-1100 and own-mend-4800). Flat timing met every
+path, at +15.4 ps setup and 15.5 ps hold (1,100 MHz) and +33.3 ps and
+5.5 ps (833 ps). The tops' new placement moved their needs at the partition
+ports, which the top's flow does not time against the budgets::
+
+    port budgets: group         dir   need (ps)     budget       over  verdict
+    port budgets: cmd*          inp       636.6      527.0      109.6  FAIL: over its budget
+    port budgets: cfg_*         inp       555.3      524.0       31.3  FAIL: over its budget
+    port budgets: bd_req_ready  out       546.7      496.0       50.7  FAIL: over its budget
+    port budgets: bd_rsp_*      out       725.8      655.0       70.8  FAIL: over its budget
+    port budgets: cfg_rdata     out       659.8      616.0       43.8  FAIL: over its budget
+    port budgets: scan_out*     out       650.6      539.0      111.6  FAIL: over its budget
+
+At 833 ps only ``bd_req_*`` is over, by 3.2 ps. These misses are open; the
+list of allowed overruns was not widened.
