@@ -248,3 +248,40 @@ ports, which the top's flow does not time against the budgets::
 
 At 833 ps only ``bd_req_*`` is over, by 3.2 ps. These misses are open; the
 list of allowed overruns was not widened.
+
+signoff-mend-4800-2, ``dte_top_4800``::
+
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS dte_top_4800: 31 passed; not applicable: antenna, rebuilt, faults
+
+It too caught 28 of 30 mutants (survivors 6 and 17) and 20 of 20.

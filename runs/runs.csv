@@ -94,3 +94,4 @@ signoff-mend-4800,2026-12-23,55cffac,dte_top_4800,sign-off,6.9,0,9.9,0,0,22532,,
 own-mend-1100,2026-12-23,55cffac,dte_top,own checks,15.4,0,15.5,,,37955,,"own checks of layout mend-5: every one passed but port-budgets, which failed on six groups over their budget (cmd* 109.6 ps, scan_out* 111.6, bd_rsp_* 70.8, bd_req_ready 50.7, cfg_rdata 43.8, cfg_* 31.3); flat setup and hold are the SS and FF figures; insertion 523.5 ps, skew 85.5 ps"
 own-mend-4800,2026-12-23,55cffac,dte_top_4800,own checks,33.3,0,5.5,,,44429,,"own checks of layout mend-5 at 833 ps: every one passed but port-budgets, which failed on bd_req_* 3.2 ps over its budget; insertion 522.4 ps, skew 94.4 ps, SLVT 21.93% of the top and 11.50% of the design"
 signoff-mend-1100-2,2026-12-23,9ca9c7c,dte_top,sign-off,3.0,0,17.1,0,0,22532,5758.0,"sign-off of layout mend-5 again on the testbench of 150e9b3, without --record: SIGNOFF PASS, 30 checks, its record check passing; mutants 28 of 30 (survivors 6 and 17) and 20 of 20"
+signoff-mend-4800-2,2026-12-23,9ca9c7c,dte_top_4800,sign-off,6.9,0,9.9,0,0,22532,,"sign-off of layout mend-5 at 833 ps again on the testbench of 150e9b3, without --record: SIGNOFF PASS, 31 checks, its record check passing; mutants 28 of 30 (survivors 6 and 17) and 20 of 20"

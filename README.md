@@ -14,69 +14,79 @@ cycle counts, outlines and pins (`make GRADE=4800`).
 
 ![Top level after routing](doc/images/dte_top_routed.png)
 
-The picture shows `dte_top` after routing (run closing-2, drawn by `make
+The picture shows `dte_top` after routing (layout mend-5, drawn by `make
 picture-top` without the power grid): the eight partitions in two rows, the
 spine between them, the DFI pins on the west edge and the register, backdoor
 and test pins on the north edge, whose wires cross the upper partitions on M7.
-The DDR5-4800 top's picture, `doc/images/dte_top_4800_routed.png`, drawn by
-`make GRADE=4800 picture-top` from layout g4800-5, is byte for byte the one
-drawn again from run release-1.1's build, whose final DEF files run
-release-1.2 built again byte for byte.
+The DDR5-4800 top's picture, `doc/images/dte_top_4800_routed.png`, comes from
+`make GRADE=4800 picture-top` on the same layout run.
 
-This is release 1.2. One `make signoff` from a clean checkout of commit
-95ea8ef with an empty `build/` (run release-1.2) gave SIGNOFF PASS at all four
-levels: the 1,100 MHz partition and top and the DDR5-4800 partition and top,
-with nothing in `signoff/pending`. Both grades are signed off. The project's
-own checks passed for both grades in the same run. The release section below
-names what backs each figure and what is open.
+The sources at this commit mend three defects of release 1.2's top RTL, which
+both grades share: the violation log refused a source's violation while it
+had room, a RD or WR with AP_n = 0 that was dropped for an overlap was logged
+twice, and a short core reset during a register read could reload the read
+word while the register side captured it (`runs/mends.rst`). The partitions'
+RTL is unchanged, and their final DEF files equal release 1.2's by SHA-256.
+Both grades' tops were laid out again from the mended netlist (layout mend-5)
+and signed off on their own: SIGNOFF PASS with 30 checks at 1,100 MHz (run signoff-mend-1100-2) and
+SIGNOFF PASS with 31 checks at 833 ps (run signoff-mend-4800-2), with the partitions signed off again
+beside them (SIGNOFF PASS at both grades). No release has been declared for
+these sources: no `make signoff` has run from a clean checkout of them.
+Release 1.2 (section below) is the last release, and its layouts carry the
+three defects.
 
 ECO 1, the refresh cycle time check (registers `T_RFC` and `T_RFC_SB`,
-class `T_RFC`), is carried as `eco/eco1.patch` on copies of the frozen
-sources and applied by one scripted stage to the 1,100 MHz top's routed
-database (`make eco1-layout`, top `dte_top_eco1`; design specification,
-section ECO 1). It is not released: its sign-off, run eco1-signoff-2, read
-SIGNOFF FAIL with 29 checks passing and one goal missed (`nets_rerouted`,
-7,668 against 5,321, listed in `signoff/pending`), and its own checks miss
-the `cfg_rdata` port budget by 46.0 ps (`runs/eco1.rst`). Release 1.3, the
-ECO top with the four released levels from one `make signoff`, has not been
-run.
+class `T_RFC`), is carried as `eco/eco1.patch` on copies of the sources and
+applied by one scripted stage to the 1,100 MHz top's routed database (`make
+eco1-layout`, top `dte_top_eco1`; design specification, section ECO 1). It
+is not released. The patch applies to the mended sources, and the ECO stage
+ran on layout mend-5's 1,100 MHz top (run eco1-16: 2,696 cells added, 858
+removed and none moved, 4,469 nets routed again by the flow's count, the
+re-placed cones at +2.7 ps and the ECO top at +0.9 ps in the flow), but that
+ECO top has not been signed off. The last sign-off of an ECO top, run
+eco1-signoff-2 on release 1.2's top, read SIGNOFF FAIL on one goal
+(`nets_rerouted`, 7,668 against 5,321, listed in `signoff/pending`), and its
+own checks missed the `cfg_rdata` port budget by 46.0 ps (`runs/eco1.rst`).
 
 ## Targets and results
 
-Every figure below comes from run release-1.2: one `make signoff
+The partition columns come from run release-1.2: one `make signoff
 SIGNOFF_JOBS=6` from a clean checkout of commit 95ea8ef with an empty
-`build/` and the locked limits beside it, in 151 minutes. It rebuilt both
-grades from the RTL to GDS and hand-off views, signed off each grade's
-partition and then its top, with the top's IR estimate between them, and ran
-each grade's own checks on the same build; the grades ran one after the
-other. Its final DEF files equal run release-1.1's by SHA-256 at all four
-levels.
-Its record check found every level's figures equal to `runs/signoff.csv`,
-where the 1,100 MHz figures come from run closing-2 and the DDR5-4800 figures
-from run g4800-signoff-1. "Sign-off" figures are the `signoff` command's,
-"flow" figures the flow's own reports, and "own" figures the project's own
-checks. Excerpts are in `runs/release_1_2.rst`. Figures on the SRAM paths
-rest on the SRAMs' typical-only Liberty with a 10% derate and are estimates.
+`build/` and the locked limits beside it, which rebuilt both grades, signed
+off each level and ran each grade's own checks on the same build. The
+partitions' layouts are unchanged since, and their sign-off runs
+signoff-mend-bg-1100 and signoff-mend-bg-4800 (`--record`, on a rebuild of
+commit 2ba3500) gave SIGNOFF PASS with their recorded figures unchanged. The
+top columns come from layout mend-5 (commit 2ba3500): sign-off runs
+signoff-mend-1100 and signoff-mend-4800 (`signoff run ... --record` on that
+rebuild) and the grade's own checks on the same build (runs own-mend-1100
+and own-mend-4800). Both tops' sign-off then ran again in full on the testbench
+of commit 150e9b3, without `--record`, and passed with their record checks
+(runs signoff-mend-1100-2 and signoff-mend-4800-2). "Sign-off" figures are the `signoff`
+command's, "flow" figures the flow's own reports, and "own" figures the
+project's own checks. Excerpts are in `runs/mends.rst` and
+`runs/release_1_2.rst`. Figures on the SRAM paths rest on the SRAMs'
+typical-only Liberty with a 10% derate and are estimates.
 
 | Target | Specification | 1,100 MHz partition `dte_bank_group` | 1,100 MHz top `dte_top` | DDR5-4800 partition `dte_bank_group_4800` | DDR5-4800 top `dte_top_4800` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| Core clock, setup at SS with 5% OCV | 909 ps and 833 ps, slack >= 0 | +41.7 ps (sign-off, at the `viol_code[2]` budget) | +13.3 ps (sign-off, `bd_req_data[99]`); +37.0 ps flat across both levels (own) | +12.3 ps (sign-off, at the `bd_rsp_data[127]` budget) | +9.0 ps (sign-off, backdoor inputs); +45.4 ps flat (own) |
-| Hold at SS and FF | slack >= 0 | +15.1 ps at FF (sign-off) | +18.5 ps at FF (sign-off); +15.5 ps flat (own) | +7.8 ps at FF (sign-off) | +9.9 ps at FF (sign-off); +8.5 ps flat (own) |
-| Shift mode | slack >= 0 | setup +7.24 ns, hold +15.1 ps (sign-off) | setup +451.5 ps, hold +18.5 ps (sign-off) | setup +7.26 ns, hold +7.8 ps (sign-off) | setup +380.1 ps, hold +9.9 ps (sign-off) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (run signoff-mend-1100-2) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (run signoff-mend-4800-2) |
+| Core clock, setup at SS with 5% OCV | 909 ps and 833 ps, slack >= 0 | +41.7 ps (sign-off, at the `viol_code[2]` budget) | +3.0 ps (sign-off, `bd_rsp_ready`); +15.4 ps flat across both levels (own) | +12.3 ps (sign-off, at the `bd_rsp_data[127]` budget) | +6.9 ps (sign-off, `bd_req_data[113]`); +33.3 ps flat (own) |
+| Hold at SS and FF | slack >= 0 | +15.1 ps at FF (sign-off) | +17.1 ps at FF (sign-off); +15.5 ps flat (own) | +7.8 ps at FF (sign-off) | +9.9 ps at FF (sign-off); +5.5 ps flat (own) |
+| Shift mode | slack >= 0 | setup +7.24 ns, hold +15.1 ps (sign-off) | setup +495.7 ps, hold +17.1 ps (sign-off) | setup +7.26 ns, hold +7.8 ps (sign-off) | setup +286.8 ps, hold +9.9 ps (sign-off) |
 | Throughput | one 640-bit burst every 4 cycles, read or write | 4.00 cycles a burst (sign-off bench figures) | 4.00 cycles a burst for reads, writes and mixed traffic (sign-off bench figures) | 4.00 cycles a burst (sign-off bench figures) | 4.00 cycles a burst for reads, writes and mixed traffic (sign-off bench figures) |
 | Launch to first beat | at most 9 cycles, equal for all 32 banks | 7 cycles in every bank (own) | | 7 cycles in every bank at 833 ps (own) | |
-| Clock insertion, block pin to every flop and SRAM | at most 590 ps (plan: 530 ps, 300 ps of it to the partition pins) | 148.5 to 211.1 ps inside (flow) | 513.2 ps at SS to the worst flop, flat (own); 282.7 to 294.4 ps to the partition clock pins (flow) | flops 145.4 to 198.1 ps, SRAMs 135.1 to 179.6 ps inside (flow) | 484.8 ps at SS to the worst flop, flat (own); 256.4 to 278.8 ps to the partition pins (flow) |
-| Core skew | at most 100 ps | | 83.4 ps at SS, 44.3 ps at FF, flat (own) | | 85.9 ps at SS, 39.0 ps at FF, flat (own) |
+| Clock insertion, block pin to every flop and SRAM | at most 590 ps (plan: 530 ps, 300 ps of it to the partition pins) | 148.5 to 211.1 ps inside (flow) | 523.5 ps at SS to the worst flop, flat (own); 289.9 to 303.2 ps to the partition clock pins (flow), 3.2 ps over the plan's share | flops 145.4 to 198.1 ps, SRAMs 135.1 to 179.6 ps inside (flow) | 522.4 ps at SS to the worst flop, flat (own); 286.1 to 296.5 ps to the partition pins (flow) |
+| Core skew | at most 100 ps |  | 85.5 ps at SS, 45.4 ps at FF, flat (own) |  | 94.4 ps at SS, 45.6 ps at FF, flat (own) |
 | Outline and pins | partition aspect 1.2 to 1.6 at 54%; top 1.8 to 2.2; the grade keeps 1.0's die, pins and pin order | 164.214 x 134.460 um, aspect 1.221 | 699.462 x 330.480 um, aspect 2.117 | 1.0's outline; pins and pin order equal to 1.0's (sign-off `frozen`) | 1.0's outline; pins and pin order equal to 1.0's (sign-off `frozen`); DFI pin table equal to 1.0's |
 | Routing layers | partition M1 to M6; top M1 to M7, power M8 and M9 | signals M2 to M6, power pins M5 and M6 | signals M2 to M7, power M8 and M9 | as 1.0 | as 1.0 |
-| Static IR drop | 0.5% partition, 2.5% top, a rail | 0.355% VDD, 0.326% VSS (sign-off) | 1.861% VDD, 1.573% VSS (sign-off) | 0.349% VDD, 0.387% VSS (sign-off) | 2.039% VDD, 1.724% VSS (sign-off); 1.99% and 1.64% (flow estimate) |
+| Static IR drop | 0.5% partition, 2.5% top, a rail | 0.355% VDD, 0.326% VSS (sign-off) | 1.861% VDD, 1.573% VSS (sign-off); 1.84% and 1.89% (flow estimate) | 0.349% VDD, 0.387% VSS (sign-off) | 2.039% VDD, 1.724% VSS (sign-off); 2.16% and 2.11% (flow estimate) |
 | DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (sign-off) | pass (sign-off) | pass (sign-off) | pass (sign-off) |
-| Power | | 61.0 mW (sign-off) | 513.9 mW (sign-off) | 66.8 mW (sign-off) | 562.4 mW (sign-off) |
-| SLVT share | at most 28% of cells | 2.67% (824 of 30,840 cells) | 0% of 36,655 cells; 2.33% of the whole design (own) | 9.55% (2,838 of 29,717 cells) | 19.28% of 34,089 cells; 10.77% of the whole design (own) |
-| Cells after synthesis | about 20,000 partition, 16,000 top, 176,000 in all | 19,453 | 22,105 (the top's own logic) | release 1.0's netlist | release 1.0's netlist |
-| Port budgets | both sides held to the partition's budgets | within every budget (sign-off) | need within every group's budget apart from three listed overruns (own) | within every budget, by at least 10.9 ps (own) | every group's need within its budget, by at least 81.8 ps (own) |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) |
+| Power |  | 61.0 mW (sign-off) | 512.9 mW (sign-off) | 66.8 mW (sign-off) | 563.3 mW (sign-off) |
+| SLVT share | at most 28% of cells | 2.67% (824 of 30,840 cells) | 0% of 37,955 cells; 2.32% of the whole design (own) | 9.55% (2,838 of 29,717 cells) | 21.93% of 44,429 cells; 11.50% of the whole design (own) |
+| Cells after synthesis | about 20,000 partition, 16,000 top, 176,000 in all | 19,453 | 22,532 (the top's own logic) | release 1.0's netlist | the 1,100 MHz grade's netlist |
+| Port budgets | both sides held to the partition's budgets | within every budget (sign-off) | six groups over their budget, by up to 111.6 ps: `cmd*`, `cfg_*`, `bd_req_ready`, `bd_rsp_*`, `cfg_rdata`, `scan_out*` (own check fails); flat timing meets every path | within every budget, by at least 10.9 ps (own) | `bd_req_*` 3.2 ps over its budget (own check fails), every other group within; flat timing meets every path |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off, run signoff-mend-1100-2) | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off, run signoff-mend-4800-2) |
 
 Eight partitions and the top come to 177,729 cells after synthesis. The top
 is 38% over its planned 16,000 cells; the timing checker, the backdoor, the
@@ -88,29 +98,28 @@ of partitions take most of it, and no function was cut to reach a count.
 The statement of work accepts the block when sign-off passes at both levels
 and the insertion cap holds in all eight placements, and asks for the
 testbench runs below. The testbench runs are those of sign-off's bench check
-in run release-1.2 on the 1,100 MHz top, on the RTL and on the netlists
+in run signoff-mend-1100-2 on the 1,100 MHz top of layout mend-5, on the RTL and on the netlists
 (`run.test=NAME.log` in the check's folder); the interface specification,
 section Testbench, gives each run's pass condition. The same runs passed at
 833 ps on the DDR5-4800 top, on the RTL and on both netlists from all four
 starts.
 
-| Acceptance item | Shown by | Result in run release-1.2 |
+| Acceptance item | Shown by | Result on layout mend-5 |
 |---|---|---|
-| Sign-off at both levels | `make signoff` | SIGNOFF PASS for `dte_bank_group` and `dte_top`, and for the DDR5-4800 grade's `dte_bank_group_4800` and `dte_top_4800` |
+| Sign-off at both levels | `signoff run` on each level | SIGNOFF PASS for `dte_bank_group` and `dte_top`, and for the DDR5-4800 grade's `dte_bank_group_4800` and `dte_top_4800`, each level on its own; no `make signoff` from a clean checkout |
 | Every bank of all eight partitions returns read data at exactly CL, at the minimum CL 32, under full backdoor load | testbench run `cl_backdoor` | 192 read bursts of all 32 banks, every beat checked at exactly CL 32; `bd_req_valid` high in 944 of 944 cycles of the reads (both grades) |
 | Launch to first beat at most 9 cycles, equal for all 32 banks | testbench run `launch`, `make launch-to-beat` | 7 cycles in every bank at 909 ps and at 833 ps |
 | One 640-bit burst every 4 cycles for reads, writes and mixed legal bank sequences | testbench run `throughput` (and `workload`) | 4.00 cycles a burst for reads, writes and mixed traffic, 256 bursts each (both grades) |
-| Each reset alone in mid-traffic, with an access in the first cycle after it ends | testbench run `resets` | core reset: the MRR at edge E+6 answered, the one at E+5 ignored; register-port reset: a write made in the first `reg_clk` cycle after it, acknowledged and read back (both grades) |
-| Insertion cap in all eight placements | `make clock-insertion` (own) | 480.9 to 493.5 ps at SS into the eight placements and 513.2 ps at the worst flop at 1,100 MHz; 440.3 to 463.3 ps and 484.8 ps for DDR5-4800; under the 590 ps cap |
+| Each reset alone in mid-traffic, with an access in the first cycle after it ends | testbench run `resets` | core reset: the MRR at edge E+6 answered, the one at E+5 ignored; register-port reset: a write made in the first `reg_clk` cycle after it, acknowledged and read back; a register read across 33 short core resets, each giving the old or the reset value (both grades) |
+| Insertion cap in all eight placements | `make clock-insertion` (own) | 489.0 to 501.8 ps at SS into the eight placements and 523.5 ps at the worst flop at 1,100 MHz; 469.4 to 480.1 ps and 522.4 ps for DDR5-4800; under the 590 ps cap (runs own-mend-1100 and own-mend-4800) |
 | Four-state reset check and scan shift on the released netlists | `make measures` (own) | no control output unknown after reset on the RTL, the synthesized and the final netlists; all ten scan chains shift (both grades) |
 
 ## Release 1.2
 
-- Release: Sweetgrass-DTE 1.2, the commit that carries this section. Its
-  build inputs (RTL, testbench, constraints, flow and sign-off
-  configuration) are those of commit 95ea8ef, which run release-1.2 built and
-  signed off from a clean checkout; later commits add only records and
-  documents.
+- Release: Sweetgrass-DTE 1.2. Its build inputs (RTL, testbench,
+  constraints, flow and sign-off configuration) are those of commit 95ea8ef,
+  which run release-1.2 built and signed off from a clean checkout. The
+  sources since carry the mended top RTL, so a build of this commit does not give release 1.2's tops; check out 95ea8ef for them.
 - Signed off: both grades. `dte_bank_group` (SIGNOFF PASS, 29 checks),
   `dte_top` (SIGNOFF PASS, 30 checks), `dte_bank_group_4800` (SIGNOFF PASS,
   30 checks) and `dte_top_4800` (SIGNOFF PASS, 31 checks), each with its lock
@@ -165,8 +174,9 @@ and release-1.2 gave again.
 
 ## DDR5-4800 grade
 
-The DDR5-4800 grade lays out release 1.0's synthesized netlists at 833 ps
-with its own constraints, settings and partition port budgets (`make
+The DDR5-4800 grade lays out the 1,100 MHz grade's synthesized netlists at
+833 ps (release 1.0's partition netlist, and the mended top's) with its own
+constraints, settings and partition port budgets (`make
 GRADE=4800`, build folders `build/dte_bank_group_4800` and
 `build/dte_top_4800`). The design specification, section Speed grade
 DDR5-4800, derives its budgets, and `runs/grade_4800.rst` records the five
@@ -176,7 +186,8 @@ partition, a setup step in the top's ECO, useful skew on the backdoor
 response registers, and the partition's budgets revised once from the
 grade's flat timing.
 
-Run release-1.2 signed off both grade levels. Open for the grade:
+Run release-1.2 signed off both grade levels, and run signoff-mend-4800-2 the
+mended top. Open for the grade:
 
 - Sign-off's DRC of the top reads 476 of its 2,380 windows a run. Four
   further draws of the grade's top (seeds 2 to 5) found no judged marker; with
@@ -234,6 +245,25 @@ with room (about 15 GB); a link to a cache folder works.
 
 ## Closed and open
 
+Closed after release 1.2, in the sources and in layout mend-5 of both
+grades' tops, not yet released:
+
+- The violation log takes every held violation that it has room for in a
+  cycle, so a violation is lost only when the log has no room (interface
+  specification, section Violation log). Run `log_hold` logs three reports
+  from two partitions in consecutive cycles, and three top violations from two
+  sources, with no overflow.
+- A RD or WR with AP_n = 0 that is dropped for an overlapping burst gives one
+  entry, its overlap class (run `cases`).
+- The register request crosses without the core reset, and a completion that
+  the core has raised, with its read word, is kept through a core reset until
+  the register side takes it. The bridge asserts this in every RTL run, and
+  run `resets` reads a register across 33 short core resets around the
+  read's completion. The crossing waiver's reason says so.
+- Tops: the ECO keeps setup slack through its hold repair and repairs the
+  test enables again on extracted wires, and the DDR5-4800 grade's response
+  registers take a slower skew buffer (`runs/mends.rst`).
+
 Closed in release 1.2: the DDR5-4800 grade signed off at both levels; the
 testbench's run `registers` writes its refresh registers behind a refresh
 hold-off, so that its stimulus is legal at any core period and from any
@@ -262,16 +292,29 @@ acceptance runs for throughput by stream kind and for each reset alone.
 
 Open, and known weaknesses:
 
-- The partition's port budgets were revised a second time from flat timing
-  of run closing-1. On the released layouts three groups need more than their
-  budget: `scan_out*` by 46.9 ps, `scan_in*` by 15.7 ps and `cfg_rdata` by
-  8.0 ps. The partition's own slack on each of them is larger than the
-  overrun and flat timing meets every path across the boundary with at least
-  119.2 ps at SS, so the block meets timing, but the budgets do not hold for
-  these groups. Nothing times the top against the budgets inside its flow,
-  and each revision moves the layouts (`runs/flat_timing.rst`). `make
-  port-budgets` now fails on an overrun and lists these three with their
-  bounds in `scripts/flat_timing/misses_1100.txt`.
+- No release has been declared for the mended sources. Each level of layout
+  mend-5 was signed off on its own from a rebuild, not by one `make signoff`
+  from a clean checkout, and the partitions' sign-off runs read the testbench
+  before commit 150e9b3, which adds one case to run `log_hold`.
+- Port budgets: the tops of layout mend-5 are not held to the partition's
+  budgets. At 1,100 MHz six groups need more than their budget (`cmd*` by
+  109.6 ps, `scan_out*` 111.6, `bd_rsp_*` 70.8, `bd_req_ready` 50.7,
+  `cfg_rdata` 43.8, `cfg_*` 31.3), and `scan_in*` stays within its listed
+  overrun; at 833 ps `bd_req_*` needs 3.2 ps more than its budget. `make
+  port-budgets` fails at both grades. Flat timing meets every path across the
+  boundary (at least 15.4 ps at SS at 1,100 MHz and 33.3 ps at 833 ps), so
+  the block meets timing, but nothing in the top's flow times it against the
+  budgets, and the new placement of the spine moved the needs (the
+  integration notes, section on port budgets; `runs/mends.rst`). The list of
+  allowed overruns, `scripts/flat_timing/misses_1100.txt`, was not widened.
+- Timing margins of layout mend-5 at sign-off are small: +3.0 ps of setup at
+  1,100 MHz and +6.9 ps at 833 ps, both on backdoor inputs, whose budgets
+  sign-off counts from a mean clock arrival about 33 ps later than the flow.
+  The insertion to the partition pins of `u_bg2` and `u_bg6` at 1,100 MHz
+  exceeds the plan's 300 ps share by 3.2 ps (the 590 ps cap holds).
+- ECO 1 ran on the mended top (run eco1-16) but its top is not signed off,
+  and its `nets_rerouted` goal stays in `signoff/pending` from run
+  eco1-signoff-2.
 
 - Mutant survivors that no test reaches: the read FIFO's full flag and bit 3
   of its count (at most 7 reads are ever queued), and a command-assembly
