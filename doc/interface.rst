@@ -686,8 +686,9 @@ outputs at the first ``clk`` edge after it, so the ``bd_req_ready``,
 at that edge. A backdoor request that transfers at that edge is lost with the
 reset and gets no response.
 
-No new ``reg_ack`` is given while the core is in reset. A register access that
-is waiting for the ``clk`` domain, or in flight when ``rst_n`` falls, is
+While the core is in reset, ``reg_ack`` is given only for an access that the
+core completed before the reset, a read with the value from before the reset.
+A register access that is waiting for the ``clk`` domain, or in flight when ``rst_n`` falls, is
 performed after the core leaves reset, against the reset values, and then
 acknowledged. A write that the core had already performed before the reset is
 lost with the reset, and the same write may be performed again after it, so a
