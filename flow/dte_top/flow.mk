@@ -22,7 +22,23 @@ TOP_GRADE_SETTINGS := $(if $(GRADE_SUFFIX),$(TOP_FLOW)/settings$(GRADE_SUFFIX).t
 TOP_VIEW_MODES := func shift
 PARTITION_ABSTRACT ?= $(BUILD)/dte_bank_group$(GRADE_SUFFIX)/views
 PARTITION_LEF ?= $(PARTITION_ABSTRACT)/dte_bank_group.lef
-PARTITION_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ss.lib
+# The layout times the partition at the slow corner by its budget view: the
+# partition's view with each budgeted port's late arc set from its budget (see
+# scripts/budget_view.py), so that timing repair holds the top's side of every
+# partition pin to the partition's port budgets, the grade's listed misses to
+# their allowed overrun. Sign-off, the flat checks and the top's own views
+# read the partition's real views.
+PARTITION_REAL_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ss.lib
+PARTITION_BUDGET_SDC ?= constraints/dte_bank_group$(GRADE_SUFFIX).func.sdc
+PARTITION_BUDGET_MISSES ?= $(wildcard scripts/flat_timing/misses_$(GRADE).txt)
+# The reference register's latency is read at the clock slew that the tree
+# gives the partition pins (about 40 ps at the slow corner). Each budget keeps
+# a margin of 10 ps, since on layout mend-5 the budget view read up to 8.4 ps
+# more slack than the flat budget check at an output group (bd_req_ready at
+# DDR5-4800) and up to 51 ps less at an input group (scan_in*).
+PARTITION_BUDGET_CLOCK_SLEW ?= 40
+PARTITION_BUDGET_MARGIN ?= 10
+PARTITION_LIB ?= $(TOP_OUT)/budget/dte_bank_group_ss.lib
 PARTITION_FAST_LIB ?= $(PARTITION_ABSTRACT)/dte_bank_group_ff.lib
 PARTITION_GDS ?= $(BUILD)/dte_bank_group$(GRADE_SUFFIX)/6_final.gds
 PARTITION_VIEWS ?= $(PARTITION_ABSTRACT)
@@ -87,6 +103,19 @@ $(TOP_OUT)/stamps/views.inputs: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds $(
 	@scripts/stage_inputs.sh $@ $(TOP_STAMP_BACKEND) $(filter-out top-stamp-always,$^)
 
 top-stamp-always:
+
+# Budget view of the partition at the slow corner
+$(TOP_OUT)/stamps/budget.inputs: $(PARTITION_REAL_LIB) $(PARTITION_BUDGET_SDC) $(PARTITION_BUDGET_MISSES) \
+		$(TOP_SDC) scripts/budget_view.py top-stamp-always
+	@scripts/stage_inputs.sh $@ --set "clock_slew=$(PARTITION_BUDGET_CLOCK_SLEW)" --set "margin=$(PARTITION_BUDGET_MARGIN)" \
+		--set "misses=$(PARTITION_BUDGET_MISSES)" $(filter-out top-stamp-always,$^)
+
+$(TOP_OUT)/budget/dte_bank_group_ss.lib: $(TOP_OUT)/stamps/budget.inputs
+	@mkdir -p $(dir $@)
+	python3 scripts/budget_view.py --lib $(PARTITION_REAL_LIB) --sdc $(PARTITION_BUDGET_SDC) \
+		$(if $(PARTITION_BUDGET_MISSES),--misses $(PARTITION_BUDGET_MISSES)) --top-sdc $(TOP_SDC) \
+		--clock-slew $(PARTITION_BUDGET_CLOCK_SLEW) --margin $(PARTITION_BUDGET_MARGIN) --out $@.tmp
+	@mv $@.tmp $@
 
 # Threads are pinned so that runs repeat exactly
 $(TOP_OUT)/1_floorplan.odb $(TOP_OUT)/3_place.odb $(TOP_OUT)/4_cts.odb $(TOP_OUT)/5_route.odb \
