@@ -128,10 +128,47 @@ file delete $results/5_eco_constraints.sdc
 # DDR5-4800 grade left a BUFx2 driving 40 scan enable pins, which the tree's
 # estimate had put under the margin and sign-off read at 374.8 ps of slew
 # against 320 ps.
+# Only the enables' own trees are repaired: from each port through the
+# buffers and inverters that carry it. Every other net is kept out of the
+# repair for this call, since the ECO's setup repair has run by then; on
+# one layout of the 1,100 MHz grade, with the whole design open, the repair
+# put 914 buffers on 902 nets and took a partition output's path from +7.2 to
+# -37.8 ps of setup.
 set test_enables [get_ports {scan_en test_mode}]
+set enable_nets [dict create]
+set queue [lmap port {scan_en test_mode} {[$block findBTerm $port] getNet}]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $enable_nets [$net getName]]} {
+        continue
+    }
+    dict set enable_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $enable_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+puts "Test enables: [dict size $enable_nets] nets repaired, [llength $held] held"
 unset_case_analysis $test_enables
 repair_design -slew_margin $enable_slew_margin
 set_case_analysis 0 $test_enables
+foreach net $held {
+    $net setDoNotTouch 0
+}
 
 # Legalize only the new cells
 set locked {}
