@@ -69,8 +69,8 @@ set_propagated_clock [all_clocks]
 # Drive the first split from the trunk's end
 # The builder adds a root buffer of its own where its two halves balance,
 # a few microns from the trunk's end, and so puts one more level in front of
-# every sink. That buffer is the trunk's own cell, so its loads move to the
-# trunk's last buffer and it is removed.
+# every sink. That buffer is as strong as the trunk's own cell, so its loads
+# move to the trunk's last buffer and it is removed.
 set trunk_end_net [$block findNet $trunk_end]
 set root_inputs {}
 foreach iterm [$trunk_end_net getITerms] {

@@ -109,9 +109,13 @@ set setup_goal_ps -45
 # Clock tree
 # The trunk runs from the clk pin along the spine's centre line to the die
 # centre, its buffers at most trunk_step microns apart, and the tree starts
-# there.
+# there. Its three buffers are SLVT: each stage is mostly the buffer's own
+# delay (about 43 ps of a 54 ps stage in LVT at the slow corner), and SLVT
+# takes about 22 ps off every sink's insertion there, 7 ps at the fast
+# corner, with the skew between sinks unchanged. The insertion to the
+# partition pins then keeps under the plan's 300 ps share.
 set clock_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set trunk_cell BUFx24_ASAP7_75t_L
+set trunk_cell BUFx24_ASAP7_75t_SL
 set trunk_step 175.0
 set trunk_widths {M5 0.12 M6 0.16 M7 0.16}
 set clock_layers M5-M7
