@@ -122,6 +122,16 @@ set clock_layers M5-M7
 set clock_estimate_layers {M6 M5}
 set clock_max_skew 30
 
+# Useful skew
+# The backdoor's response registers take bd_rsp_ready, whose budget is 500 ps,
+# through a 160-register enable tree, and without skew sign-off read that
+# input at +0.4 ps of setup (flow +11.2 ps) while the registers' outputs to
+# bd_rsp_data kept 58.2 ps in the flow. One BUFx4f in LVT in front of their
+# clock pins on each leaf moves part of that to the input side, as at
+# DDR5-4800.
+set useful_skew_registers {u_backdoor.bd_rsp_data*}
+set useful_skew_buffer BUFx4f_ASAP7_75t_L
+
 # Report insertion to the partition clock pins against the top's budget, and
 # stop the flow when a flop of the top passes the 590 ps cap. Both are read at
 # the slow corner with the derates.
