@@ -176,9 +176,11 @@ ci:
 # step of each runs; the target fails if any does. Two tops' sign-off side by
 # side ran the machine's 47 GB out of memory once, so SIGNOFF_SIDE_BY_SIDE=1,
 # which runs the grades at once, suits only a larger machine.
-# The ECO 1 top (eco1) is laid out on the 1,100 MHz top's final layout beside
-# the first grade's sign-off, and signed off after it with its own checks.
-SIGNOFF_GRADES ?= 1100 eco1 4800
+# The ECO 1 top (eco1), which no release carries, joins only when named
+# (SIGNOFF_GRADES="1100 eco1 4800"): it is laid out on the 1,100 MHz top's
+# final layout beside the first grade's sign-off, and signed off after it
+# with its own checks.
+SIGNOFF_GRADES ?= 1100 4800
 SIGNOFF_SIDE_BY_SIDE ?= 0
 
 signoff: designs synth-bg synth-top
