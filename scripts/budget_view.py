@@ -166,6 +166,10 @@ def main():
                 if match:
                     end = blocks(lines, offset)
                     values = table_values(lines[offset:end])
+                    if match.group(1) == "scalar" and values is not None and len(values) == 1 and len(values[0]) == 1:
+                        # A view of a design without its tree (ideal clock) has no latency
+                        latency = values[0][0]
+                        break
                     points = index_values(templates, match.group(1), "index_1")
                     if values is None or points is None or len(values) != 1 or len(values[0]) != len(points):
                         fail("the late clock-tree arc's rise table is not one row over its slew index")
