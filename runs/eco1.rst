@@ -226,3 +226,18 @@ cells. The stage added 2,696 cells, swept 858 and moved none, and routed
 repair and +2.7 ps after it, and the ECO top's final report +0.9 ps of setup
 and 16.6 ps of hold. This ECO top has not been signed off, and its own checks
 have not run.
+
+ECO stage on layout held-4 (run eco1-17)
+----------------------------------------
+
+Run eco1-17 ran the ECO stage on layout held-4's 1,100 MHz top, whose flow
+times the partition by its budget view, the ECO stage included. The
+stage added 2,775 cells, swept 839 and moved none, and routed 4,603 nets
+again by its own count (23 changed and 66 new registers, 2,407 cone cells). The re-placed
+cones read -525.7 ps before repair and +4.1 ps after it. The ECO top's final
+report reads -11.2 ps of setup, on ``scan_in[4]`` into ``u_bg4/scan_in[0]``,
+a path that the budget view reads against the ``scan_in*`` budget (on layout
+mend-5 the view read that group 43 to 51 ps below the flat budget check), and
+18.8 ps of hold. This ECO top has not been signed off, and its own checks have
+not run.
+

@@ -95,3 +95,17 @@ own-mend-1100,2026-12-23,55cffac,dte_top,own checks,15.4,0,15.5,,,37955,,"own ch
 own-mend-4800,2026-12-23,55cffac,dte_top_4800,own checks,33.3,0,5.5,,,44429,,"own checks of layout mend-5 at 833 ps: every one passed but port-budgets, which failed on bd_req_* 3.2 ps over its budget; insertion 522.4 ps, skew 94.4 ps, SLVT 21.93% of the top and 11.50% of the design"
 signoff-mend-1100-2,2026-12-23,9ca9c7c,dte_top,sign-off,3.0,0,17.1,0,0,22532,5758.0,"sign-off of layout mend-5 again on the testbench of 150e9b3, without --record: SIGNOFF PASS, 30 checks, its record check passing; mutants 28 of 30 (survivors 6 and 17) and 20 of 20"
 signoff-mend-4800-2,2026-12-23,9ca9c7c,dte_top_4800,sign-off,6.9,0,9.9,0,0,22532,,"sign-off of layout mend-5 at 833 ps again on the testbench of 150e9b3, without --record: SIGNOFF PASS, 31 checks, its record check passing; mutants 28 of 30 (survivors 6 and 17) and 20 of 20"
+held-1,2026-12-23,2d7bf6b,dte_top,detailed route,11.8,0,16.4,0,0,39625,,"layout try on the working tree of 2d7bf6b: the top's flow times the partition by its budget view (no margin) and the trunk is SLVT; partition clock pins 244.0 to 254.6 ps; make port-budgets: every group within its budget by 23.0 ps or more, failing only because the three listed overruns were within their budgets"
+held-2,2026-12-23,2d7bf6b,dte_top,detailed route,-37.8,-37.8,12.8,0,0,36539,,"layout try as held-1 with a 10 ps margin on every budget: the ECO's enable repair over the whole design put 914 buffers on 902 nets and took u_bg4/bd_req_ready into u_backdoor.credit_return[4] from +7.2 to -37.8 ps"
+held-2-4800,2026-12-23,2d7bf6b,dte_top_4800,detailed route,18.1,0,10.3,0,0,35116,,"layout try of held-2 at 833 ps: partition clock pins 238.6 to 248.9 ps; make port-budgets passed, every group within by 54.9 ps or more; the ECO's enable repair put 712 buffers on 687 nets"
+held-3,2026-12-23,1f8f2b3,dte_top,detailed route,11.2,0,15.7,0,0,35631,,"the ECO repairs only the test enables' own trees (6 buffers); partition clock pins 233.8 to 251.0 ps; make port-budgets passed, by 62.6 ps or more"
+held-3-4800,2026-12-23,1f8f2b3,dte_top_4800,detailed route,18.1,0,10.3,0,0,34408,,"held-3 at 833 ps (4 enable buffers in the ECO); partition clock pins 238.7 to 249.0 ps; make port-budgets passed, by 136.2 ps or more; its DEF equals layout held-4's by SHA-256"
+signoff-held-3,2026-12-23,1f8f2b3,dte_top,sign-off,0.4,0,15.4,,,35631,,"signoff run --only slack,electrical on layout held-3: both passed; setup +0.4 ps on bd_rsp_ready into u_backdoor.bd_rsp_data[44]"
+signoff-held-3-4800,2026-12-23,1f8f2b3,dte_top_4800,sign-off,8.5,0,3.1,,,34408,,"signoff run --only slack,electrical on layout held-3 at 833 ps: both passed; setup +8.5 ps on bd_req_data[159], hold +3.1 ps at FF on dfi_wrdata_p0[58]"
+held-4,2026-12-23,0cdc67f,dte_top,detailed route,17.3,0,19.0,0,0,36715,,"useful skew on the backdoor's response registers at 1,100 MHz (19 BUFx4f LVT before 160 clock pins); partition clock pins 254.2 to 270.7 ps; make port-budgets passed, by 34.7 ps or more; core skew 95.5 ps at SS"
+signoff-held-4,2026-12-23,0cdc67f,dte_top,sign-off,16.7,0,18.5,,,36715,,"signoff run --only slack,electrical on layout held-4: both passed; setup +16.7 ps on bd_rsp_ready into u_backdoor.bd_rsp_data[105]"
+eco1-17,2026-12-23,13d7608,dte_top_eco1,eco,-11.2,-11.2,18.8,0,0,38651,,"ECO 1 stage on layout held-4's 1,100 MHz top: 2775 cells added, 839 removed (swept), none moved; 4603 nets routed again; cones -525.7 ps before repair and +4.1 ps after; final report -11.2 ps on scan_in[4] into u_bg4/scan_in[0] against the budget view; not signed off"
+release-1.2.1-bg,2026-12-23,13d7608,dte_bank_group,sign-off,41.7,0,15.1,0,0,19453,5292.1,"make signoff SIGNOFF_GRADES=""1100 4800"" SIGNOFF_FLAGS=--record from a clean checkout: SIGNOFF PASS, 28 checks, record written; final DEF equal to release 1.2's"
+release-1.2.1-top,2026-12-23,13d7608,dte_top,sign-off,16.7,0,18.5,0,0,22532,5819.8,"release run: SIGNOFF PASS, 29 checks, record written; layout held-4; mutants 28 of 30 and 20 of 20; IR 1.862% VDD; power 513.5 mW; own checks passed, port budgets within by 34.7 ps or more, skew 95.5 ps"
+release-1.2.1-bg-4800,2026-12-23,13d7608,dte_bank_group_4800,sign-off,12.3,0,7.8,0,0,19453,5152.3,"release run: SIGNOFF PASS, 29 checks, record written; final DEF equal to release 1.2's"
+release-1.2.1-top-4800,2026-12-23,13d7608,dte_top_4800,sign-off,8.5,0,3.1,0,0,22532,5595.6,"release run: SIGNOFF PASS, 30 checks, record written; layout held-4; mutants 28 of 30 and 20 of 20; IR 2.040% VDD; power 562.4 mW; own checks passed, port budgets within by 136.2 ps or more, skew 82.2 ps"
