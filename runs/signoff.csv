@@ -37,38 +37,38 @@ dte_top,bench_burst_interval_cycles,4
 dte_top,bench_burst_interval_cycles_mixed,4
 dte_top,bench_burst_interval_cycles_read,4
 dte_top,bench_burst_interval_cycles_write,4
-dte_top,cell_area_um2,5758.04
+dte_top,cell_area_um2,5819.8
 dte_top,core_area_um2,38407.4
 dte_top,die_area_um2,231158
 dte_top,die_aspect,2.1165
 dte_top,excepted_endpoints,332
 dte_top,exceptions,16
-dte_top,hold_slack_ns,0.017144
+dte_top,hold_slack_ns,0.018465
 dte_top,max_delays_ns,0.909
 dte_top,period_ns,0.909
-dte_top,power_mw,512.879
-dte_top,setup_slack_ns,0.002975
+dte_top,power_mw,513.487
+dte_top,setup_slack_ns,0.016724
 dte_top,synth_cells,22532
 dte_top,timed_endpoints,36330
-dte_top,wire_length_um,1.01593e+06
+dte_top,wire_length_um,1.01669e+06
 dte_top_4800,bench_burst_interval_cycles,4
 dte_top_4800,bench_burst_interval_cycles_mixed,4
 dte_top_4800,bench_burst_interval_cycles_read,4
 dte_top_4800,bench_burst_interval_cycles_write,4
-dte_top_4800,cell_area_um2,5951.42
+dte_top_4800,cell_area_um2,5595.59
 dte_top_4800,core_area_um2,38407.4
 dte_top_4800,die_area_um2,231158
 dte_top_4800,die_aspect,2.1165
 dte_top_4800,excepted_endpoints,332
 dte_top_4800,exceptions,16
-dte_top_4800,hold_slack_ns,0.009853
+dte_top_4800,hold_slack_ns,0.003086
 dte_top_4800,max_delays_ns,0.833
 dte_top_4800,period_ns,0.833
-dte_top_4800,power_mw,563.31
-dte_top_4800,setup_slack_ns,0.006893
+dte_top_4800,power_mw,562.436
+dte_top_4800,setup_slack_ns,0.008529
 dte_top_4800,synth_cells,22532
 dte_top_4800,timed_endpoints,36330
-dte_top_4800,wire_length_um,1.03341e+06
+dte_top_4800,wire_length_um,1.01525e+06
 dte_top_eco1,bench_burst_interval_cycles,4
 dte_top_eco1,bench_burst_interval_cycles_mixed,4
 dte_top_eco1,bench_burst_interval_cycles_read,4
