@@ -10,7 +10,8 @@ image-bg`` (``flow/common/layout_image.tcl``) in the final partition run of
 commit 9e505ba. Both come from OpenROAD reading the DEF of the stage.
 
 ``dte_top_routed.png`` and ``dte_top_4800_routed.png`` are the two grades'
-tops after routing, in layout mend-5 of commit 2ba3500, made by ``make
+tops after routing, in layout held-4 of commit 13d7608 (run release-1.2.1
+built the same final DEF files), made by ``make
 picture-top`` and ``make GRADE=4800 picture-top`` from each top's final DEF,
 at half the resolution and without the power grid.
 
