@@ -214,26 +214,28 @@ same insertion.
      - Measured
    * - arrival at the partitions' clock pins
      - 300 ps planned
-     - 289.9 to 303.2 ps (flow, extracted)
+     - 254.2 to 270.7 ps (flow, extracted)
    * - arrival at the top's own flops
      - 530 ps planned
-     - 501.2 to 523.5 ps
+     - 446.9 to 497.8 ps
    * - arrival at any flop or SRAM in the eight partitions
      - at most 590 ps (the specification's cap), 530 ps planned
-     - 438.0 to 501.8 ps
+     - 402.3 to 469.9 ps
    * - spread across the core's flops (skew)
      - at most 100 ps
-     - 85.5 ps (45.4 ps at FF)
+     - 95.5 ps (46.3 ps at FF)
 
 The budget splits into 300 ps from the pin to each partition's clock pin and
 230 ps inside the partition, and the top's own registers are balanced to the
-same figure. The measured figures are those of layout mend-5 (run
-own-mend-1100), by the project's insertion script on flat timing of both
+same figure. The measured figures are those of layout held-4 (run
+release-1.2.1), by the project's insertion script on flat timing of both
 levels with extracted parasitics, apart from the partition pins, which the
-flow's final report reads. At FF the worst arrival is 331.7 ps. The
-partition pins of ``u_bg2`` and ``u_bg6`` exceed the plan's 300 ps share by
-3.2 ps, every other share is met, and the cap holds with 66.5 ps to spare. The Liberty views carry the
-insertion of each corner.
+flow's final report reads. At FF the worst arrival is 320.4 ps. The latest
+registers are the backdoor's 160 response registers, which the tree clocks
+one buffer behind their leaf so that their ``bd_rsp_ready`` input gets part
+of their outputs' slack. Every share of the plan is met, and the cap holds
+with 92.2 ps to spare. The Liberty views carry the insertion of each
+corner.
 
 ``reg_clk`` is asynchronous to ``clk`` and needs no balancing. In shift mode
 both clocks run at 10 ns. The views assume a driver as strong as
@@ -369,15 +371,13 @@ off, so they set no need. The shift mode keeps 2.5 ns each way for every port.
 The revision is recorded in ``runs/`` with the partition's slack against it.
 
 The budgets above are those of the second revision, from the top of run
-closing-1. On layout mend-5 of the 1,100 MHz top (run own-mend-1100) the top
-needs more than the budget at six groups: ``cmd*`` (636.6 ps against 527),
-``cfg_*`` (555.3 against 524), ``bd_req_ready`` (546.7 against 496),
-``bd_rsp_*`` (725.8 against 655), ``cfg_rdata`` (659.8 against 616) and
-``scan_out*`` (650.6 against 539), and ``scan_in*`` needs 469.0 against 462.
-Flat timing meets every path across the boundary, the least by 15.4 ps at SS
-(``bd_rsp_data`` into the backdoor's response word). If you time a
-partition alone against these budgets, its slack on those groups overstates
-what the top leaves it by the overrun.
+closing-1. The top's layout is timed against them: its flow reads each
+partition through a budget view, so that timing repair treats the top's side
+of every partition pin as failing when it needs more than the group's budget
+less 10 ps. On layout held-4 (run release-1.2.1) every group is within its
+budget at both grades, the least by 34.7 ps (``scan_out*`` at 1,100 MHz,
+504.3 ps against 539) and by 136.2 ps at 833 ps (``viol_*``). A partition
+timed alone against these budgets therefore stands for its placement.
 
 Flat timing
 -----------
@@ -390,7 +390,7 @@ and the partition's SPEF once for each of ``u_bg0`` to ``u_bg7`` (with
 this for each corner and mode, and reports the worst paths that cross each
 partition's boundary.
 
-.. list-table:: Flat timing of layout mend-5, functional mode (run own-mend-1100, ps)
+.. list-table:: Flat timing of layout held-4, functional mode (run release-1.2.1, ps)
    :header-rows: 1
 
    * - Corner
@@ -399,26 +399,27 @@ partition's boundary.
      - Worst setup across a boundary
      - Worst hold across a boundary
    * - SS
-     - 15.4
+     - 33.2
      - 38.0
-     - 15.4
-     - 106.3
+     - 116.7
+     - 95.6
    * - FF
-     - 187.0
+     - 179.5
      - 15.5
-     - 441.4
-     - 37.0
+     - 478.9
+     - 39.8
    * - TT
-     - 137.9
+     - 128.3
      - 26.2
-     - 296.7
-     - 65.9
+     - 352.5
+     - 61.2
 
 At every corner the worst setup path across a boundary runs from a
-partition's backdoor response into the backdoor's response word, and the
-worst hold path from a partition's read data into the read crossbar. The
-flat timing record in ``runs/`` compares release 1.2's figures with each
-level's sign-off and with the port budgets.
+partition's violation report into the violation log's overflow count. The
+worst hold path across a boundary runs from a partition's violation report
+into the log's held class at SS, and from a partition's read data into the
+read crossbar at FF and TT. The flat timing record in ``runs/`` compares
+release 1.2's figures with each level's sign-off and with the port budgets.
 
 Power
 -----
@@ -536,9 +537,9 @@ flat timing, and ``make GRADE=4800 port-budgets`` holds both sides to them.
      - 170
 
 The grade carries more SLVT than release 1.0 (10.8% of the design's cells
-against 2.3%), so its leakage and power are higher. The top's backdoor
-response registers are clocked one buffer later than their leaf, which moves
-slack from their outputs to the ``bd_rsp_ready`` paths into them.
+against 2.3%), so its leakage and power are higher. As at 1,100 MHz, the top's
+backdoor response registers are clocked one buffer later than their leaf,
+which moves slack from their outputs to the ``bd_rsp_ready`` paths into them.
 
 Known weaknesses
 ----------------
@@ -561,11 +562,15 @@ Known weaknesses
   needs its own run.
 - ``rd_valid`` of every partition and two scan pins of each placement are
   left open or tied off at the top, so they carry no timing.
-- The top's flow repairs against the partition's timing views, not its port
-  budgets, so each layout can move the top's need of a group. The budget
-  check after each layout holds it (``make port-budgets``), and release 1.0
-  keeps three known overruns, listed with their bounds.
-- At both grades, sign-off reads the top's backdoor inputs 11 to 22 ps worse
-  than the flow's timer, since the two pick different reference registers
-  and extract the long M7 port nets differently.
+- The top's flow holds the port budgets through a budget view whose
+  reference latency is read from the partition's view at a nominal clock
+  slew, and which reads some output groups up to 33 ps pessimistic and one
+  8.4 ps optimistic against flat timing; each budget keeps a margin of
+  10 ps for that. The budget check on flat timing after each layout is the
+  measure (``make port-budgets``); it lists no allowed overrun at either
+  grade.
+- Sign-off and the flow's timer pick different reference registers for the
+  top's port budgets and extract the long M7 port nets differently: on
+  layout held-4 sign-off read the worst setup 0.6 ps (1,100 MHz) and 9.6 ps
+  (833 ps) below the flow's worst, both on backdoor inputs.
 

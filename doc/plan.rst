@@ -342,7 +342,8 @@ Clocking
 
 ``clk`` runs from its pin on an M6 trunk with a non-default rule (0.16 um
 wide, five times the least width, and double spacing) along the spine to the
-centre of the die. A balanced tree then drives the eight partition clock
+centre of the die, through three BUFx24 buffers in SLVT, since each trunk
+stage is mostly its buffer's own delay. A balanced tree then drives the eight partition clock
 pins, which sit at the middle of each partition's spine edge, and the spine's
 register clusters. The DFI registers beside the pin take their clock from the
 same balanced tree and not straight from the pin, because the port budgets
@@ -699,6 +700,15 @@ partition, where each port register sits beside its pin. Inputs and outputs
 take the same figure. The integration notes give the table, which is revised
 once from flat timing.
 
+The top's layout holds its side of every partition pin to these budgets. Its
+flow times each partition by a budget view: the partition's slow-corner view
+with each budgeted input's setup check and each output's late clock-to-output
+arc set from the group's budget, less a margin of 10 ps, counted from the
+reference register's clock. Timing repair therefore treats a path that needs
+more than the budget as failing, however much slack the partition itself has
+on it. Sign-off and the flat checks read the partition's own views and
+netlist.
+
 Window depth
 ------------
 
@@ -781,17 +791,19 @@ Budgets and status
      - estimate from the plan, recomputed with the partition
    * - Clock insertion
      - 300 ps top, 230 ps partition, 60 ps margin
-     - partition 211.1 ps, met; top 282.7 to 294.4 ps to the partition
-       clock pins, met; 513.2 ps to the worst flop at SS (the spine's) and
-       480.9 to 493.5 ps in the eight placements, under the 590 ps cap (run
-       closing-2)
+     - partition 211.1 ps, met; top 254.2 to 270.7 ps to the partition
+       clock pins, met; 497.8 ps to the worst flop at SS (a backdoor response
+       register, one skew buffer behind its leaf) and 453.4 to 469.9 ps in
+       the eight placements, under the 590 ps cap (layout held-4, run
+       release-1.2.1)
    * - Core skew
      - 100 ps
-     - 83.4 ps at SS, flat across both levels (run closing-2)
+     - 95.5 ps at SS, flat across both levels (layout held-4, run
+       release-1.2.1)
    * - IR drop
      - 0.5% partition, 2.5% top
-     - partition 0.355%, met; top 1.861% on VDD and 1.573% on VSS, met
-       (sign-off, run closing-2)
+     - partition 0.355%, met; top 1.862% on VDD and 1.573% on VSS, met
+       (sign-off, run release-1.2.1)
    * - SLVT
      - at most 28% of cells, counted by the project's own script
      - specification
@@ -807,12 +819,13 @@ The DFI clock at 1:2 is then 1,200 MHz, so ``clk`` is 833 ps, and one 640-bit
 burst every 4 cycles carries 192 Gb/s. Every cycle count in this specification
 stays as it is. Launch to first beat is 7 cycles against the limit of 9, read
 data returns at exactly CL down to CL 32, the write pipeline has 7 edges and a
-burst takes 4 cycles. The grade uses the RTL, the testbench and the reference
-model of release 1.0. It is closed in implementation only, by threshold
+burst takes 4 cycles. The grade uses the same RTL, testbench and reference
+model as the 1,100 MHz grade. It is closed in implementation only, by threshold
 voltage, sizing, placement and the clock tree, inside the outline of release
-1.0. The grade lays out release 1.0's synthesized netlist, because a netlist
-synthesized again at 833 ps would not fit that outline (see Area and closure
-below).
+1.0. The grade lays out the 1,100 MHz grade's synthesized netlists: release
+1.0's partition netlist and the top netlist with the mended violation log,
+AP_n check and register bridge. A netlist synthesized again at 833 ps would
+not fit that outline (see Area and closure below).
 
 .. list-table:: Clocks and budgets of the grade
    :header-rows: 1
@@ -1078,18 +1091,20 @@ default and keeps release 1.0's inputs and folders.
 Each of the grade's sign-off configurations includes the specification's
 limits of the grade, with die width and height goals at release 1.0's values
 (the design review, DR-17). A ``[frozen]`` table holds the pins and the pin
-order against the layout of release 1.0. ``make signoff`` builds and signs
-off both grades side by side, each with its own checks.
+order against the layout of release 1.0. ``make signoff`` builds both grades
+and signs them off one after the other, each with its own checks.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit a0ae9b9, the last change to the logic of
-``rtl/`` (one spine register of the write word for each column of
-partitions). Later commits to ``rtl/`` changed comments only, and the code
-with comments removed is the same as at a0ae9b9. Both levels were
-taken from it through routing, GDS and the full sign-off run, and the reset
-X check and scan shift passed on its final netlists. From here on an RTL
+The partition's RTL is frozen at commit a0ae9b9 (one spine register of the
+write word for each column of partitions was its last change of logic). The
+top's RTL last changed in its logic at commits 5ac069b and 6328f19, which
+mend three defects of release 1.2's violation log, AP_n check and register
+bridge; later commits to ``rtl/`` changed comments and assertions only, and
+the synthesized netlist is the same. Both levels were taken from these
+sources through routing, GDS and the full sign-off run, and the reset X check
+and scan shift passed on their final netlists. From here on an RTL
 change needs a reason from a report, a review or a failing test, and its
 commit states that reason.
 

@@ -14,79 +14,70 @@ cycle counts, outlines and pins (`make GRADE=4800`).
 
 ![Top level after routing](doc/images/dte_top_routed.png)
 
-The picture shows `dte_top` after routing (layout mend-5, drawn by `make
-picture-top` without the power grid): the eight partitions in two rows, the
-spine between them, the DFI pins on the west edge and the register, backdoor
-and test pins on the north edge, whose wires cross the upper partitions on M7.
-The DDR5-4800 top's picture, `doc/images/dte_top_4800_routed.png`, comes from
-`make GRADE=4800 picture-top` on the same layout run.
+The picture shows `dte_top` after routing (layout held-4, run release-1.2.1,
+drawn by `make picture-top` without the power grid): the eight partitions in
+two rows, the spine between them, the DFI pins on the west edge and the
+register, backdoor and test pins on the north edge, whose wires cross the
+upper partitions on M7. The DDR5-4800 top's picture,
+`doc/images/dte_top_4800_routed.png`, comes from `make GRADE=4800
+picture-top` on the same layout.
 
-The sources at this commit mend three defects of release 1.2's top RTL, which
-both grades share: the violation log refused a source's violation while it
-had room, a RD or WR with AP_n = 0 that was dropped for an overlap was logged
-twice, and a short core reset during a register read could reload the read
-word while the register side captured it (`runs/mends.rst`). The partitions'
-RTL is unchanged, and their final DEF files equal release 1.2's by SHA-256.
-Both grades' tops were laid out again from the mended netlist (layout mend-5)
-and signed off on their own: SIGNOFF PASS with 30 checks at 1,100 MHz (run signoff-mend-1100-2) and
-SIGNOFF PASS with 31 checks at 833 ps (run signoff-mend-4800-2), with the partitions signed off again
-beside them (SIGNOFF PASS at both grades). No release has been declared for
-these sources: no `make signoff` has run from a clean checkout of them.
-Release 1.2 (section below) is the last release, and its layouts carry the
-three defects.
+Release 1.2.1 (section below) is the current release. Its top RTL, which
+both grades share, mends three defects of release 1.2: the violation log
+refused a source's violation while it had room, a RD or WR with AP_n = 0 that
+was dropped for an overlap was logged twice, and a short core reset during a
+register read could reload the read word while the register side captured it
+(`runs/mends.rst`). Its tops' layout, held-4 at both grades, holds the top's
+side of every partition pin to the partition's port budgets
+(`runs/held.rst`). The partitions' RTL is unchanged, and their final DEF
+files equal release 1.2's by SHA-256.
 
 ECO 1, the refresh cycle time check (registers `T_RFC` and `T_RFC_SB`,
 class `T_RFC`), is carried as `eco/eco1.patch` on copies of the sources and
 applied by one scripted stage to the 1,100 MHz top's routed database (`make
-eco1-layout`, top `dte_top_eco1`; design specification, section ECO 1). It
-is not released. The patch applies to the mended sources, and the ECO stage
-ran on layout mend-5's 1,100 MHz top (run eco1-16: 2,696 cells added, 858
-removed and none moved, 4,469 nets routed again by the flow's count, the
-re-placed cones at +2.7 ps and the ECO top at +0.9 ps in the flow), but that
-ECO top has not been signed off. The last sign-off of an ECO top, run
-eco1-signoff-2 on release 1.2's top, read SIGNOFF FAIL on one goal
-(`nets_rerouted`, 7,668 against 5,321, listed in `signoff/pending`), and its
-own checks missed the `cfg_rdata` port budget by 46.0 ps (`runs/eco1.rst`).
+eco1-layout`, top `dte_top_eco1`; design specification, section ECO 1). No
+release carries it, and `make signoff` runs it only when
+`SIGNOFF_GRADES` names `eco1`. The stage ran on layout held-4's top (run
+eco1-17: 2,775 cells added, 839 removed and none moved, 4,603 nets routed
+again by the flow's count, the re-placed cones at +4.1 ps), whose final
+report reads -11.2 ps of setup on `scan_in[4]` into `u_bg4/scan_in[0]`
+against the partition's budget view; that ECO top has not been signed off.
+The last sign-off of an ECO top, run eco1-signoff-2 on release 1.2's top,
+read SIGNOFF FAIL on one goal (`nets_rerouted`, 7,668 against 5,321, listed
+in `signoff/pending`), and its own checks missed the `cfg_rdata` port budget
+by 46.0 ps (`runs/eco1.rst`).
 
 ## Targets and results
 
-The partition columns come from run release-1.2: one `make signoff
-SIGNOFF_JOBS=6` from a clean checkout of commit 95ea8ef with an empty
-`build/` and the locked limits beside it, which rebuilt both grades, signed
-off each level and ran each grade's own checks on the same build. The
-partitions' layouts are unchanged since, and their sign-off runs
-signoff-mend-bg-1100 and signoff-mend-bg-4800 (`--record`, on a rebuild of
-commit 2ba3500) gave SIGNOFF PASS with their recorded figures unchanged. The
-top columns come from layout mend-5 (commit 2ba3500): sign-off runs
-signoff-mend-1100 and signoff-mend-4800 (`signoff run ... --record` on that
-rebuild) and the grade's own checks on the same build (runs own-mend-1100
-and own-mend-4800). Both tops' sign-off then ran again in full on the testbench
-of commit 150e9b3, without `--record`, and passed with their record checks
-(runs signoff-mend-1100-2 and signoff-mend-4800-2). "Sign-off" figures are the `signoff`
+Every column comes from run release-1.2.1: one `make signoff
+SIGNOFF_GRADES="1100 4800" SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 13d7608 with an empty `build/` and the locked limits
+beside it, which rebuilt both grades, signed off each level and ran each
+grade's own checks on the same build. "Sign-off" figures are the `signoff`
 command's, "flow" figures the flow's own reports, and "own" figures the
-project's own checks. Excerpts are in `runs/mends.rst` and
-`runs/release_1_2.rst`. Figures on the SRAM paths rest on the SRAMs'
-typical-only Liberty with a 10% derate and are estimates.
+project's own checks. Excerpts are in `runs/release_1_2_1.rst`. Figures on
+the SRAM paths rest on the SRAMs' typical-only Liberty with a 10% derate and
+are estimates.
 
 | Target | Specification | 1,100 MHz partition `dte_bank_group` | 1,100 MHz top `dte_top` | DDR5-4800 partition `dte_bank_group_4800` | DDR5-4800 top `dte_top_4800` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (run signoff-mend-1100-2) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (run signoff-mend-4800-2) |
-| Core clock, setup at SS with 5% OCV | 909 ps and 833 ps, slack >= 0 | +41.7 ps (sign-off, at the `viol_code[2]` budget) | +3.0 ps (sign-off, `bd_rsp_ready`); +15.4 ps flat across both levels (own) | +12.3 ps (sign-off, at the `bd_rsp_data[127]` budget) | +6.9 ps (sign-off, `bd_req_data[113]`); +33.3 ps flat (own) |
-| Hold at SS and FF | slack >= 0 | +15.1 ps at FF (sign-off) | +17.1 ps at FF (sign-off); +15.5 ps flat (own) | +7.8 ps at FF (sign-off) | +9.9 ps at FF (sign-off); +5.5 ps flat (own) |
-| Shift mode | slack >= 0 | setup +7.24 ns, hold +15.1 ps (sign-off) | setup +495.7 ps, hold +17.1 ps (sign-off) | setup +7.26 ns, hold +7.8 ps (sign-off) | setup +286.8 ps, hold +9.9 ps (sign-off) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the record written | SIGNOFF PASS, 29 checks and the record written | SIGNOFF PASS, 29 checks and the record written | SIGNOFF PASS, 30 checks and the record written |
+| Core clock, setup at SS with 5% OCV | 909 ps and 833 ps, slack >= 0 | +41.7 ps (sign-off, at the `viol_code[2]` budget) | +16.7 ps (sign-off, `bd_rsp_ready`); +33.2 ps flat across both levels (own) | +12.3 ps (sign-off, at the `bd_rsp_data[127]` budget) | +8.5 ps (sign-off, `bd_req_data[159]`); +29.4 ps flat (own) |
+| Hold at SS and FF | slack >= 0 | +15.1 ps at FF (sign-off) | +18.5 ps at FF (sign-off); +15.5 ps flat (own) | +7.8 ps at FF (sign-off) | +3.1 ps at FF (sign-off, `dfi_wrdata_p0[58]`); +7.3 ps flat (own) |
+| Shift mode | slack >= 0 | setup +7.24 ns, hold +15.1 ps (sign-off) | setup +354.4 ps, hold +18.5 ps (sign-off) | setup +7.26 ns, hold +7.8 ps (sign-off) | setup +355.8 ps, hold +3.1 ps (sign-off) |
 | Throughput | one 640-bit burst every 4 cycles, read or write | 4.00 cycles a burst (sign-off bench figures) | 4.00 cycles a burst for reads, writes and mixed traffic (sign-off bench figures) | 4.00 cycles a burst (sign-off bench figures) | 4.00 cycles a burst for reads, writes and mixed traffic (sign-off bench figures) |
 | Launch to first beat | at most 9 cycles, equal for all 32 banks | 7 cycles in every bank (own) | | 7 cycles in every bank at 833 ps (own) | |
-| Clock insertion, block pin to every flop and SRAM | at most 590 ps (plan: 530 ps, 300 ps of it to the partition pins) | 148.5 to 211.1 ps inside (flow) | 523.5 ps at SS to the worst flop, flat (own); 289.9 to 303.2 ps to the partition clock pins (flow), 3.2 ps over the plan's share | flops 145.4 to 198.1 ps, SRAMs 135.1 to 179.6 ps inside (flow) | 522.4 ps at SS to the worst flop, flat (own); 286.1 to 296.5 ps to the partition pins (flow) |
-| Core skew | at most 100 ps |  | 85.5 ps at SS, 45.4 ps at FF, flat (own) |  | 94.4 ps at SS, 45.6 ps at FF, flat (own) |
+| Clock insertion, block pin to every flop and SRAM | at most 590 ps (plan: 530 ps, 300 ps of it to the partition pins) | 148.5 to 211.1 ps inside (flow) | 497.8 ps at SS to the worst flop, flat (own); 254.2 to 270.7 ps to the partition clock pins (flow) | flops 145.4 to 198.1 ps, SRAMs 135.1 to 179.6 ps inside (flow) | 463.6 ps at SS to the worst flop, flat (own); 238.7 to 249.0 ps to the partition pins (flow) |
+| Core skew | at most 100 ps |  | 95.5 ps at SS, 46.3 ps at FF, flat (own) |  | 82.2 ps at SS, 35.1 ps at FF, flat (own) |
 | Outline and pins | partition aspect 1.2 to 1.6 at 54%; top 1.8 to 2.2; the grade keeps 1.0's die, pins and pin order | 164.214 x 134.460 um, aspect 1.221 | 699.462 x 330.480 um, aspect 2.117 | 1.0's outline; pins and pin order equal to 1.0's (sign-off `frozen`) | 1.0's outline; pins and pin order equal to 1.0's (sign-off `frozen`); DFI pin table equal to 1.0's |
 | Routing layers | partition M1 to M6; top M1 to M7, power M8 and M9 | signals M2 to M6, power pins M5 and M6 | signals M2 to M7, power M8 and M9 | as 1.0 | as 1.0 |
-| Static IR drop | 0.5% partition, 2.5% top, a rail | 0.355% VDD, 0.326% VSS (sign-off) | 1.861% VDD, 1.573% VSS (sign-off); 1.84% and 1.89% (flow estimate) | 0.349% VDD, 0.387% VSS (sign-off) | 2.039% VDD, 1.724% VSS (sign-off); 2.16% and 2.11% (flow estimate) |
+| Static IR drop | 0.5% partition, 2.5% top, a rail | 0.355% VDD, 0.326% VSS (sign-off) | 1.862% VDD, 1.573% VSS (sign-off); 1.79% and 2.00% (flow estimate) | 0.349% VDD, 0.387% VSS (sign-off) | 2.040% VDD, 1.724% VSS (sign-off); 2.24% and 2.23% (flow estimate) |
 | DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (sign-off) | pass (sign-off) | pass (sign-off) | pass (sign-off) |
-| Power |  | 61.0 mW (sign-off) | 512.9 mW (sign-off) | 66.8 mW (sign-off) | 563.3 mW (sign-off) |
-| SLVT share | at most 28% of cells | 2.67% (824 of 30,840 cells) | 0% of 37,955 cells; 2.32% of the whole design (own) | 9.55% (2,838 of 29,717 cells) | 21.93% of 44,429 cells; 11.50% of the whole design (own) |
+| Power |  | 61.0 mW (sign-off) | 513.5 mW (sign-off) | 66.8 mW (sign-off) | 562.4 mW (sign-off) |
+| SLVT share | at most 28% of cells | 2.67% (824 of 30,840 cells) | 0.01% (the trunk's 3 buffers) of 36,715 cells; 2.33% of the whole design (own) | 9.55% (2,838 of 29,717 cells) | 21.10% of 34,408 cells; 11.01% of the whole design (own) |
 | Cells after synthesis | about 20,000 partition, 16,000 top, 176,000 in all | 19,453 | 22,532 (the top's own logic) | release 1.0's netlist | the 1,100 MHz grade's netlist |
-| Port budgets | both sides held to the partition's budgets | within every budget (sign-off) | six groups over their budget, by up to 111.6 ps: `cmd*`, `cfg_*`, `bd_req_ready`, `bd_rsp_*`, `cfg_rdata`, `scan_out*` (own check fails); flat timing meets every path | within every budget, by at least 10.9 ps (own) | `bd_req_*` 3.2 ps over its budget (own check fails), every other group within; flat timing meets every path |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off, run signoff-mend-1100-2) | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off, run signoff-mend-4800-2) |
+| Port budgets | both sides held to the partition's budgets | within every budget (sign-off) | every group within its budget, the least by 34.7 ps (`scan_out*`, own) | within every budget, by at least 10.9 ps (own) | every group within its budget, the least by 136.2 ps (`viol_*`, own) |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) | 29 of 30 and 20 of 20 (sign-off) | 28 of 30 and 20 of 20 (sign-off) |
 
 Eight partitions and the top come to 177,729 cells after synthesis. The top
 is 38% over its planned 16,000 cells; the timing checker, the backdoor, the
@@ -98,79 +89,69 @@ of partitions take most of it, and no function was cut to reach a count.
 The statement of work accepts the block when sign-off passes at both levels
 and the insertion cap holds in all eight placements, and asks for the
 testbench runs below. The testbench runs are those of sign-off's bench check
-in run signoff-mend-1100-2 on the 1,100 MHz top of layout mend-5, on the RTL and on the netlists
-(`run.test=NAME.log` in the check's folder); the interface specification,
-section Testbench, gives each run's pass condition. The same runs passed at
-833 ps on the DDR5-4800 top, on the RTL and on both netlists from all four
-starts.
+in run release-1.2.1 on the 1,100 MHz top of layout held-4, on the RTL and on
+the netlists (`run.test=NAME.log` in the check's folder); the interface
+specification, section Testbench, gives each run's pass condition. The same
+runs passed at 833 ps on the DDR5-4800 top in the same run.
 
-| Acceptance item | Shown by | Result on layout mend-5 |
+| Acceptance item | Shown by | Result in run release-1.2.1 |
 |---|---|---|
-| Sign-off at both levels | `signoff run` on each level | SIGNOFF PASS for `dte_bank_group` and `dte_top`, and for the DDR5-4800 grade's `dte_bank_group_4800` and `dte_top_4800`, each level on its own; no `make signoff` from a clean checkout |
+| Sign-off at both levels | `make signoff` from a clean checkout | SIGNOFF PASS for `dte_bank_group` and `dte_top`, and for the DDR5-4800 grade's `dte_bank_group_4800` and `dte_top_4800` |
 | Every bank of all eight partitions returns read data at exactly CL, at the minimum CL 32, under full backdoor load | testbench run `cl_backdoor` | 192 read bursts of all 32 banks, every beat checked at exactly CL 32; `bd_req_valid` high in 944 of 944 cycles of the reads (both grades) |
 | Launch to first beat at most 9 cycles, equal for all 32 banks | testbench run `launch`, `make launch-to-beat` | 7 cycles in every bank at 909 ps and at 833 ps |
 | One 640-bit burst every 4 cycles for reads, writes and mixed legal bank sequences | testbench run `throughput` (and `workload`) | 4.00 cycles a burst for reads, writes and mixed traffic, 256 bursts each (both grades) |
 | Each reset alone in mid-traffic, with an access in the first cycle after it ends | testbench run `resets` | core reset: the MRR at edge E+6 answered, the one at E+5 ignored; register-port reset: a write made in the first `reg_clk` cycle after it, acknowledged and read back; a register read across 33 short core resets, each giving the old or the reset value (both grades) |
-| Insertion cap in all eight placements | `make clock-insertion` (own) | 489.0 to 501.8 ps at SS into the eight placements and 523.5 ps at the worst flop at 1,100 MHz; 469.4 to 480.1 ps and 522.4 ps for DDR5-4800; under the 590 ps cap (runs own-mend-1100 and own-mend-4800) |
+| Insertion cap in all eight placements | `make clock-insertion` (own) | 453.4 to 469.9 ps at SS into the eight placements and 497.8 ps at the worst flop at 1,100 MHz; 422.7 to 433.4 ps and 463.6 ps for DDR5-4800; under the 590 ps cap |
 | Four-state reset check and scan shift on the released netlists | `make measures` (own) | no control output unknown after reset on the RTL, the synthesized and the final netlists; all ten scan chains shift (both grades) |
 
-## Release 1.2
+## Release 1.2.1
 
-- Release: Sweetgrass-DTE 1.2. Its build inputs (RTL, testbench,
-  constraints, flow and sign-off configuration) are those of commit 95ea8ef,
-  which run release-1.2 built and signed off from a clean checkout. The
-  sources since carry the mended top RTL, so a build of this commit does not give release 1.2's tops; check out 95ea8ef for them.
-- Signed off: both grades. `dte_bank_group` (SIGNOFF PASS, 29 checks),
-  `dte_top` (SIGNOFF PASS, 30 checks), `dte_bank_group_4800` (SIGNOFF PASS,
-  30 checks) and `dte_top_4800` (SIGNOFF PASS, 31 checks), each with its lock
-  check passing against the locked limits beside the clone and its record
-  check finding every figure equal to `runs/signoff.csv`. `signoff/pending`
-  holds no row.
-- What changed from release 1.1: among the build inputs, the testbench
-  only. Run `registers`
-  failed at 833 ps from random start seed 2 on the RTL and both grade
-  netlists, because its register sweep wrote the random value 0 to
-  `REF_POSTPONE` while the reference model's refresh count ran without a
-  measured phase. The run now writes `T_REFI` and `REF_POSTPONE` first,
-  behind a refresh hold-off (`T_REFI` at its largest while the count is
-  below the reset value), restores both before the count can reach any
-  value written, and stops with a bench error when a step could have fallen
-  meanwhile (interface specification, section Testbench). It still writes
-  and reads back a random value, 0 included, in every writable register.
-  The RTL, constraints, flow and layouts are unchanged: the final DEF files
-  of all four levels equal run release-1.1's by SHA-256. `make signoff` now
-  runs the grades one after the other, since the first try of this run
-  (release-1.2-try1), with the grades side by side, lost the DDR5-4800 top's
-  sign-off to the machine's memory limit.
-- Evidence beside the run: every testbench run on the RTL from ten random
-  starts other than sign-off's, at 909 and 833 ps, passed (`make
-  bench-starts`, runs bench-starts-1 and -2, 336 runs, `runs/bench_starts.rst`),
-  start 2 at 833 ps among them, and starts that write `REF_POSTPONE` 0
-  pass. The mutants of all four levels were caught as in release 1.1, with
-  the same three survivors, and coverage did not move (run fn-1.2,
-  `runs/mutants.rst`), so no recorded figure was renewed.
-- Runs behind the figures: release-1.2 (`runs/release_1_2.rst`), with the
-  recorded figures of closing-2 (`runs/closing_2.rst`) and g4800-signoff-1
-  (`runs/grade_4800.rst`) in `runs/signoff.csv`; the grade's closure
+- Release: Sweetgrass-DTE 1.2.1. Its build inputs (RTL, testbench,
+  constraints, flow and sign-off configuration) are those of commit 13d7608,
+  which run release-1.2.1 built and signed off from a clean checkout with
+  `make signoff SIGNOFF_GRADES="1100 4800" SIGNOFF_JOBS=6
+  SIGNOFF_FLAGS=--record`. Later commits change `make signoff`'s default
+  grades to these two and let `scripts/budget_view.py` read a partition
+  view without a clock tree, as CI's placement needs; its output for the
+  release's views is byte for byte the same.
+- Signed off: both grades. `dte_bank_group` (SIGNOFF PASS, 28 checks),
+  `dte_top` (SIGNOFF PASS, 29 checks), `dte_bank_group_4800` (SIGNOFF PASS,
+  29 checks) and `dte_top_4800` (SIGNOFF PASS, 30 checks), each with its lock
+  check passing against the locked limits beside the clone. The run wrote
+  each level's figures to `runs/signoff.csv` (`--record`), so its record
+  checks compared nothing; the partitions' figures came out equal to release
+  1.2's. `signoff/pending` holds one row, of the ECO 1 top, which is not
+  part of the release. Every own check of both grades passed.
+- What changed from release 1.2: the top RTL's three mends (section above
+  and `runs/mends.rst`), and the top's layout at both grades. The top's flow
+  times each partition by a budget view, whose late arcs come from the port
+  budgets, so that timing repair holds every partition pin to them; the
+  clock trunk is SLVT; the ECO's second repair of the test enables touches
+  only their trees; the 1,100 MHz top, like the DDR5-4800 one, clocks the
+  backdoor's response registers one buffer behind their leaf
+  (`runs/held.rst`). Every port budget group is within its budget at both
+  grades, and the list of allowed overruns is gone. The partitions' final
+  DEF files equal release 1.2's by SHA-256 (`7f32c1de...6e51fc1` and
+  `2b06e7be...79ee8f1c`); the tops' are `09ca4348...d3599af9` and
+  `1741bcff...fc090124`.
+- Runs behind the figures: release-1.2.1 (`runs/release_1_2_1.rst`), the
+  tops' layouts held-1 to held-4 (`runs/held.rst`), the mends
+  (`runs/mends.rst`), and for the partitions, unchanged since, closing-2
+  (`runs/closing_2.rst`), the DDR5-4800 grade's closure
   (`runs/grade_4800.rst`), port budgets (`runs/port_budgets.rst`), DRC draws
-  (`runs/drc_draws.rst`), views read check (`runs/views_check.rst`), flat
-  timing (`runs/flat_timing.rst`) and mutants (`runs/mutants.rst`).
-  `runs/runs.csv` lists every run.
+  (`runs/drc_draws.rst`), views read check (`runs/views_check.rst`) and
+  mutants (`runs/mutants.rst`). `runs/runs.csv` lists every run.
 - Hand-off: `make views` (and `make GRADE=4800 views`) writes each level's
   GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode and corner;
-  `doc/integration.rst` is the integration guide. The DDR5-4800 top's DFI pin
-  table, from `scripts/dfi_pins.py` on its final DEF, equals 1.0's.
-- Open: the three port-budget overruns of the 1,100 MHz grade, the half of
-  each top's DRC windows that no draw has read, and the mutant survivors that
-  no test reaches (section Closed and open).
+  `doc/integration.rst` is the integration guide.
+- Open: see section Closed and open.
 
-Release 1.1 (run release-1.1, commit d0b6cd1) signed off the 1,100 MHz
-grade again and closed the DDR5-4800 grade in implementation; both grade
-levels read SIGNOFF OPEN on the gate-level run `registers` from random start
-seed 2, which release 1.2 mended in the testbench (`runs/release_1_1.rst`).
-Release 1.0 (run closing-2, commit ea5d0f5) signed off both 1,100 MHz levels;
-its figures are those of the 1,100 MHz columns above, which runs release-1.1
-and release-1.2 gave again.
+Release 1.2 (run release-1.2, commit 95ea8ef) signed off both grades with
+the testbench's run `registers` writing its refresh registers behind a
+refresh hold-off; its tops carry the three defects that release 1.2.1
+mends. Release 1.1 (run release-1.1, commit d0b6cd1) signed off the 1,100 MHz
+grade again and closed the DDR5-4800 grade in implementation. Release 1.0
+(run closing-2, commit ea5d0f5) signed off both 1,100 MHz levels.
 
 ## DDR5-4800 grade
 
@@ -184,17 +165,11 @@ layouts that closed it, with the worst paths before and after each change:
 SLVT opened to timing repair at both levels, a larger setup aim in the
 partition, a setup step in the top's ECO, useful skew on the backdoor
 response registers, and the partition's budgets revised once from the
-grade's flat timing.
+grade's flat timing. The top of release 1.2.1 is laid out again from the
+mended top netlist (layout held-4, `runs/held.rst`).
 
-Run release-1.2 signed off both grade levels, and run signoff-mend-4800-2 the
-mended top. Open for the grade:
-
-- Sign-off's DRC of the top reads 476 of its 2,380 windows a run. Four
-  further draws of the grade's top (seeds 2 to 5) found no judged marker; with
-  the release run's draw they read 1,210 distinct windows (51%), so the
-  other half of the die has not been read by any draw
-  (`runs/drc_draws.rst`). Five draws of the 1.0 top read 1,216 windows, with
-  no judged marker, so release 1.0 needs no fix release.
+Run release-1.2.1 signed off both grade levels. What stays open for the
+grade is listed with the rest under Closed and open.
 
 ## Using the repository
 
@@ -222,7 +197,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make views-check` | each level's hand-off views read in a fresh timing session |
 | `make port-budgets`, `make partition-ports` | the top's need at each partition port group from flat timing, and the partition's own slack against its budgets |
 | `make dfi-pins` | the DFI pin table of the integration notes, from the routed top |
-| `make signoff` | both grades from a clean checkout to GDS, then for each grade in turn the full sign-off of the partition, the top's IR estimate and the full sign-off of the top, with the grade's own checks beside them (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`, `SIGNOFF_GRADES`, `SIGNOFF_SIDE_BY_SIDE=1` on a machine with more than 47 GB); it fails when any sign-off or own check fails |
+| `make signoff` | both grades from a clean checkout to GDS, then for each grade in turn the full sign-off of the partition, the top's IR estimate and the full sign-off of the top, with the grade's own checks beside them (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`, `SIGNOFF_GRADES`, which adds the ECO 1 top as `eco1`, `SIGNOFF_SIDE_BY_SIDE=1` on a machine with more than 47 GB); it fails when any sign-off or own check fails |
 | `make own-checks` | one grade's own checks: `make measures`, the floorplan check, launch to first beat at the grade's period, the port budgets and the views read check |
 | `make GRADE=4800 TARGET` | any flow, check or view target for the DDR5-4800 grade, in its own build folders; `GRADE=1100` is the default |
 
@@ -245,8 +220,7 @@ with room (about 15 GB); a link to a cache folder works.
 
 ## Closed and open
 
-Closed after release 1.2, in the sources and in layout mend-5 of both
-grades' tops, not yet released:
+Closed in release 1.2.1:
 
 - The violation log takes every held violation that it has room for in a
   cycle, so a violation is lost only when the log has no room (interface
@@ -259,63 +233,57 @@ grades' tops, not yet released:
   the core has raised, with its read word, is kept through a core reset until
   the register side takes it. The bridge asserts this in every RTL run, and
   run `resets` reads a register across 33 short core resets around the
-  read's completion. The crossing waiver's reason says so.
-- Tops: the ECO keeps setup slack through its hold repair and repairs the
-  test enables again on extracted wires, and the DDR5-4800 grade's response
-  registers take a slower skew buffer (`runs/mends.rst`).
+  read's completion. While the core is in reset, `reg_ack` is given only for
+  an access that the core completed before the reset (interface
+  specification, section Resets).
+- Port budgets: the tops' flow holds every partition pin to the partition's
+  budgets through a budget view, and every group is within its budget at
+  both grades on layout held-4 (the least by 34.7 ps at 1,100 MHz and
+  136.2 ps at 833 ps). The three overruns that release 1.0 listed
+  (`scan_out*`, `scan_in*`, `cfg_rdata`) are closed, and no overrun is
+  listed at either grade.
+- Clock insertion to the partition pins: 254.2 to 270.7 ps at 1,100 MHz and
+  238.7 to 249.0 ps at 833 ps, within the plan's 300 ps share, with the
+  trunk in SLVT.
+- Sign-off setup margin of the 1,100 MHz top: +16.7 ps, with the response
+  registers' useful skew, where layout mend-5 had +3.0 ps.
 
 Closed in release 1.2: the DDR5-4800 grade signed off at both levels; the
 testbench's run `registers` writes its refresh registers behind a refresh
 hold-off, so that its stimulus is legal at any core period and from any
-random start, with a bench error when a refresh step could fall while a
-written postponement limit holds; `make bench-starts`, every run from ten
-further random starts at both grades' periods. In run release-1.2 the
-testbench's runs took 25.5 s (`dte_top`) to 36.0 s (`dte_top_4800`) in
-sign-off's bench check, under the 40 s that the check asks for, where
-run closing-2 had noted 51 s.
-
-Closed in release 1.1: the DDR5-4800 grade at 833 ps, closed in
-implementation on release 1.0's RTL, with every sign-off check of both its
-levels passing apart from one gate-level testbench run; its own constraints,
-settings, port budgets and build folders; `make signoff` running both grades
-and their own checks from a clean checkout, and failing when any fails; four
-further DRC draws each of the 1.0 top and of the DDR5-4800 top, with no
-judged marker.
-
-Closed in release 1.0: sign-off of both levels from a clean checkout; the
-clock insertion shares of the plan (282.7 to 294.4 ps to the partition pins
-and 513.0 ps to the spine's flops in the flow); hand-off views by one make
-target that read in a fresh timer without the sign-off installation; the DFI
-pin order by byte lane; the reference model's holding register of the
-violation log (run `log_hold` passes and is in the bench's list); the
-acceptance runs for throughput by stream kind and for each reset alone.
+random start; `make bench-starts`, every run from ten further random starts
+at both grades' periods. Closed in release 1.1: the DDR5-4800 grade closed
+in implementation on release 1.0's RTL, with its own constraints, settings,
+port budgets and build folders; `make signoff` running both grades and their
+own checks from a clean checkout. Closed in release 1.0: sign-off of both
+levels from a clean checkout; hand-off views by one make target that read in
+a fresh timer without the sign-off installation; the DFI pin order by byte
+lane; the acceptance runs for throughput by stream kind and for each reset
+alone.
 
 Open, and known weaknesses:
 
-- No release has been declared for the mended sources. Each level of layout
-  mend-5 was signed off on its own from a rebuild, not by one `make signoff`
-  from a clean checkout, and the partitions' sign-off runs read the testbench
-  before commit 150e9b3, which adds one case to run `log_hold`.
-- Port budgets: the tops of layout mend-5 are not held to the partition's
-  budgets. At 1,100 MHz six groups need more than their budget (`cmd*` by
-  109.6 ps, `scan_out*` 111.6, `bd_rsp_*` 70.8, `bd_req_ready` 50.7,
-  `cfg_rdata` 43.8, `cfg_*` 31.3), and `scan_in*` stays within its listed
-  overrun; at 833 ps `bd_req_*` needs 3.2 ps more than its budget. `make
-  port-budgets` fails at both grades. Flat timing meets every path across the
-  boundary (at least 15.4 ps at SS at 1,100 MHz and 33.3 ps at 833 ps), so
-  the block meets timing, but nothing in the top's flow times it against the
-  budgets, and the new placement of the spine moved the needs (the
-  integration notes, section on port budgets; `runs/mends.rst`). The list of
-  allowed overruns, `scripts/flat_timing/misses_1100.txt`, was not widened.
-- Timing margins of layout mend-5 at sign-off are small: +3.0 ps of setup at
-  1,100 MHz and +6.9 ps at 833 ps, both on backdoor inputs, whose budgets
-  sign-off counts from a mean clock arrival about 33 ps later than the flow.
-  The insertion to the partition pins of `u_bg2` and `u_bg6` at 1,100 MHz
-  exceeds the plan's 300 ps share by 3.2 ps (the 590 ps cap holds).
-- ECO 1 ran on the mended top (run eco1-16) but its top is not signed off,
-  and its `nets_rerouted` goal stays in `signoff/pending` from run
+- Small margins at sign-off on the DDR5-4800 top: +8.5 ps of setup on a
+  backdoor input and +3.1 ps of hold at FF on a DFI write data input. The
+  1,100 MHz top's core skew is 95.5 ps against 100 ps, its latest registers
+  being the skewed response registers.
+- Sign-off's DRC of a top reads 476 of its 2,380 windows a run. Each top of
+  layout held-4 has been read by the release run's draw alone, a fifth of
+  its die. Further draws (seeds 2 to 5) read earlier layouts of both tops,
+  with no judged marker (`runs/drc_draws.rst`), but not these.
+- ECO 1 ran on layout held-4's top (run eco1-17) but its top is not signed
+  off, its final report reads -11.2 ps against the partition's `scan_in*`
+  budget, and its `nets_rerouted` goal stays in `signoff/pending` from run
   eco1-signoff-2.
-
+- The testbench fails a `reg_ack` that rises during a core reset later than
+  a few cycles after the reset starts. The interface specification allows
+  one for an access that the core completed before the reset; no run makes
+  such an access with a reset that long, so no run meets the difference.
+- The budget view reads the reference register's latency from the
+  partition's view at a nominal clock slew; against the flat budget check it
+  read some output groups up to 33 ps low and one 8.4 ps high on layout
+  mend-5, which the 10 ps margin on every budget covers. The flat check
+  after each layout (`make port-budgets`) is the measure.
 - Mutant survivors that no test reaches: the read FIFO's full flag and bit 3
   of its count (at most 7 reads are ever queued), and a command-assembly
   reset value that is reloaded at every edge before any command executes
